@@ -376,8 +376,9 @@ proc port_fed {pin side} {
 
 # Time each partition pin at its leaf pins inside the partition
 # A pin's slack is that of the worst path through it, and at the top each such path crosses between the spine
-# and the instance, since every partition port meets a register on the partition's side. The outside delays
-# are the input or output delays that the partition's own constraints would need to give the same times.
+# and the instance, since every partition port meets a register on the partition's side. The outside delays,
+# taken against the instance's mean clock latency, approximate the input or output delays that the partition's
+# own constraints would need to give the same times. The spare times below compare slacks and need no estimate.
 set crossing {}
 set pin_rows {}
 foreach entry $boundary {

@@ -110,7 +110,8 @@ set root [trunk_buffer clk_root [list $head] $root_x $trunk_y]
 set trunk [get_cells {clk_root* clk_middle* clk_branch_* clk_tap_* clk_spine_*}]
 
 # Route the trunk wide on the top layers
-# The long legs set the trunk's delay, so they keep to M6 and M7 with a rule of wider wires and spacing.
+# The long legs set the trunk's delay, so they keep to M6 and M7 under a rule of five times the least
+# width, the kit's next legal width, and twice the spacing.
 create_ndr -name clock_trunk -width [list M4:M7 *$clock_trunk_width] -spacing [list M4:M7 *2]
 set trunk_nets {}
 foreach inst $trunk {
@@ -133,9 +134,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets
 
-# Build the trees below the taps and on pclk
-# The builder takes each partition pin as a sink that is late by the insertion delay of its view, so
-# the pin is reached that much before the spine registers of its column.
+# Build the spine trees below the column roots and the pclk tree
+# The partition pins hang on the taps directly, since their own insertion delay is longer than any
+# spine tree; the balance below sets the two sides of each column against each other.
 set tree_nets [lmap root $spine_roots { get_full_name [get_nets -of_objects [get_pins $root/Y]] }]
 lappend tree_nets pclk
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets

@@ -52,7 +52,9 @@ set timing_corners {slow SS fast FF}
 
 # Clock tree
 # The trunk runs along the spine's mid-line from the west pin to the middle of the die, then splits
-# east and west twice to a tap at each column's centre, with a repeater every trunk step before the split.
+# east and west twice to a tap at each column's centre, with repeaters at most a trunk step apart.
+# Each tap drives its column's two partition pins and the root of its spine tree; up to the given count
+# of buffers on either side balances the column.
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_step 200.0
 set clock_trunk_width 5
