@@ -76,7 +76,7 @@ Units
        return
    * - ``kvs_return_mux``
      - spine
-     - AND-OR of each column's two partitions on their ``rd_valid``, OR chain to the east, east return register
+     - OR of each column's two partitions, OR chain to the east, east return register
    * - ``kvs_apb_regs``
      - spine
      - APB slave on ``pclk``, registers and interrupt
@@ -670,7 +670,7 @@ east return register, about 560 um, in one cycle.
      - Estimate
    * - Partition output register and its pin
      - 120 ps
-   * - Column AND-OR and the OR stages of the three columns to the east
+   * - Column OR and the OR stages of the three columns to the east
      - 120 ps
    * - 560 um of M6 in six segments, each a ``BUFx4f_ASAP7_75t_R`` at 23 fF (65 ps) and 100 um of wire
        (0.38 x 1.19 kohm x 17.6 fF = 8 ps)
@@ -688,6 +688,11 @@ to output in the partition's placed view, which holds no insertion delay), passe
 the column chain of one AO32 and three AO221 gates with six repeaters over about 560 um (588 ps), and reaches
 ``u_return_mux.rdat_data[300]`` at 798.5 ps against 890.0 ps required. Its slack is +91.6 ps, so no station is
 needed.
+
+The flat timing of the first routed pass found ``u_bank0/rd_valid`` to ``u_return_mux.rdat_data`` the worst path
+of the design (+8.4 ps at SS), because each ``rd_valid`` qualified its partition's 512 data bits. A partition holds
+``rd_data`` at zero while ``rd_valid`` is low, so the column merge is now a plain OR, and an assertion in the return
+mux checks that each partition's data are zero while its ``rd_valid`` is low.
 
 SRAM path
 ---------

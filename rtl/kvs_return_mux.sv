@@ -27,9 +27,11 @@ module kvs_return_mux (
   logic [2:0]        slot_last;
 
   // Merge the two partitions of each column, bank c below and bank c+4 above
+  // A partition holds its read data at zero while its rd_valid is low, so the merge needs no qualification by
+  // rd_valid, which would load each rd_valid with 512 gates at the far end of the spine.
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      column_data[column] = (rd_data[column] & {512{rd_valid[column]}}) | (rd_data[column+4] & {512{rd_valid[column+4]}});
+      column_data[column] = rd_data[column] | rd_data[column+4];
     end
   end
 
@@ -70,5 +72,8 @@ module kvs_return_mux (
   // Check that every data slot meets exactly one partition beat
   data_slot_matches_partition: assert property (@(posedge clk) disable iff (!rst_n) (slot_valid[2] && !slot_error[2]) == (rd_valid != 8'h00));
   one_partition_returns: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(rd_valid));
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_idle_check
+    idle_partition_returns_zero: assert property (@(posedge clk) disable iff (!rst_n) !rd_valid[bank] |-> rd_data[bank] == '0);
+  end
 
 endmodule
