@@ -26,37 +26,56 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Outside share of the period on every registered port
-set outside_share 0.65
-set outside_max [expr {$outside_share * $clock_period}]
+# Outside shares of the period
+# The read data and the write row and data give the spine more than 65%, because their wires cross the spine. The
+# shares come from the flat slack of each port group, in the one revision of the port budgets.
+set request_share 0.65
+set beat_control_share 0.65
+set beat_data_share 0.72
+set credit_share 0.65
+set read_data_share 0.79
+set other_share 0.65
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Least outside delays in ps
+# Inputs keep about half of the least delay that the spine gave them in the flat run, so that the partition needs
+# fewer hold buffers. The read data get a negative least delay, because the spine captures them later than the
+# partition launches them.
+set request_min 25
+set beat_min 35
+set read_data_min -10
+
 # Registered reset from the spine
-set_input_delay {*}$outside -max $outside_max [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {$other_share * $clock_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Read command
 set read_command [get_ports {rc_valid rc_row[*]}]
-set_input_delay {*}$outside -max $outside_max $read_command
-set_input_delay {*}$outside -min 0 $read_command
+set_input_delay {*}$outside -max [expr {$request_share * $clock_period}] $read_command
+set_input_delay {*}$outside -min $request_min $read_command
 
-# Write beat
-set write_beat [get_ports {wc_valid wc_row[*] wc_half wc_data[*]}]
-set_input_delay {*}$outside -max $outside_max $write_beat
-set_input_delay {*}$outside -min 0 $write_beat
+# Write beat control
+set beat_control [get_ports {wc_valid wc_half}]
+set_input_delay {*}$outside -max [expr {$beat_control_share * $clock_period}] $beat_control
+set_input_delay {*}$outside -min $beat_min $beat_control
+
+# Write row and data
+set beat_data [get_ports {wc_row[*] wc_data[*]}]
+set_input_delay {*}$outside -max [expr {$beat_data_share * $clock_period}] $beat_data
+set_input_delay {*}$outside -min $beat_min $beat_data
 
 # Write credit return
-set_output_delay {*}$outside -max $outside_max [get_ports {wc_credit[*]}]
+set_output_delay {*}$outside -max [expr {$credit_share * $clock_period}] [get_ports {wc_credit[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {wc_credit[*]}]
 
 # Read data
 set read_data [get_ports {rd_valid rd_data[*]}]
-set_output_delay {*}$outside -max $outside_max $read_data
-set_output_delay {*}$outside -min 0 $read_data
+set_output_delay {*}$outside -max [expr {$read_data_share * $clock_period}] $read_data
+set_output_delay {*}$outside -min $read_data_min $read_data
 
 # Scan chain ends
-set_input_delay {*}$outside -max $outside_max [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [expr {$other_share * $clock_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $outside_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {$other_share * $clock_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -649,12 +649,21 @@ and output is registered at its pins.
    * - APB ports
      - 6,972 ps
      - 10,000 - 3,000 - 28
-   * - Partition pin to register and register to pin
+   * - Partition pin to register, read command, write valid and half, credit register to pin
      - 302 ps
      - 943 x 35% - 28
+   * - Partition pin to register, write row and data
+     - 236 ps
+     - 943 x 28% - 28
+   * - Partition register to pin, read data
+     - 170 ps
+     - 943 x 21% - 28
    * - Outside the partition, pin to pin of two registers
-     - 613 ps
-     - 943 x 65%
+     - 613, 679 and 745 ps
+     - 943 x 65%, 72% and 79%
+
+The partition shares are those of the budget revision below. The first plan gave every partition port 65%
+outside.
 
 Return path
 -----------
@@ -723,13 +732,94 @@ buffer's read pointer through 13 stages to ``u_sram3``'s ``ce_in``, arriving at 
 Budget revision
 ---------------
 
-After the first flat run the partition budgets are revised once from the flat slack of each port group
-(``rc_*``, ``wc_*``, ``rd_*``, ``wc_credit``), and the revision is recorded with that slack.
+The partition's port budgets were revised once, from the flat timing of the first routed pass (partition run
+B6, top run T9, func mode). For each port group the table gives the worst flat slack over the eight instances,
+the slack of the partition alone at its first budget of 65% on the same pins, and the spare. The spare is the
+least difference of the two over pins and instances. A positive spare is time that the spine leaves unused
+within its share, and a negative one is time that the spine takes from the partition's share. In hold, the
+spare is the least delay that the spine gives a path above the budget's minimum of 0.
 
-Measured after placement at SS with ideal clocks: the partition (run B2) has WNS +96.3 ps, TNS 0 and hold
-+20.6 ps. The top (run R6) has WNS +58.3 ps, TNS 0 and hold +26.8 ps, with +91.6 ps from the partition outputs to
-the return register and +94.8 ps from the west registers to the partition inputs. Not yet measured: routed and
-flat slack, the fast corner, the slack of each port group and the budget revision.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 14 12 18 10 10
+
+   * - Group
+     - Flat setup, SS (worst pin)
+     - Alone setup at 65%
+     - Spare setup
+     - Flat hold, FF (worst pin)
+     - Alone hold
+     - Spare hold
+   * - ``rc_*``
+     - +550.3 ps (``u_bank2/rc_row[6]``)
+     - +132.3 ps
+     - +413.4 ps
+     - +71.2 ps (``u_bank4/rc_row[5]``)
+     - +15.0 ps
+     - +52.7 ps
+   * - ``wc_*``
+     - +21.5 ps (``u_bank3/wc_data[220]``)
+     - +37.7 ps
+     - -87.3 ps
+     - +90.6 ps (``u_bank0/wc_data[5]``)
+     - +14.7 ps
+     - +75.9 ps
+   * - ``wc_credit``
+     - +207.6 ps (``u_bank3/wc_credit[1]``)
+     - +158.2 ps
+     - +44.0 ps
+     - +55.3 ps (``u_bank1/wc_credit[0]``)
+     - +51.3 ps
+     - +2.4 ps
+   * - ``rd_*``
+     - +8.4 ps (``u_bank0/rd_valid``)
+     - +142.1 ps
+     - -159.4 ps
+     - +38.0 ps (``u_bank3/rd_data[200]``)
+     - +44.3 ps
+     - -10.0 ps
+
+Every path met flat, but the write and read groups used more than the spine's 35%, and no single share fitted a
+whole group. Within ``wc_*`` the write data need 74.3% outside (700.2 ps to ``u_bank7/wc_data[173]``) while
+``wc_valid`` leaves the partition room only up to 69.0%. Within ``rd_*``, ``rd_valid`` needed 81.9% because it
+qualified 512 data bits in the return mux, and ``rd_data`` needs 79.5% (749.4 ps from ``u_bank0/rd_data[264]``)
+while the partition allows up to 80.1%. The revision therefore splits the groups by the spine's wiring:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Ports
+     - Outside share (setup)
+     - Least outside delay (hold)
+     - Reason
+   * - ``rc_valid``, ``rc_row``
+     - 65%, unchanged
+     - 25 ps, was 0
+     - Half of the least flat delay of 52.7 ps
+   * - ``wc_valid``, ``wc_half``
+     - 65%, unchanged
+     - 35 ps, was 0
+     - Half of the group's least flat delay of 75.9 ps
+   * - ``wc_row``, ``wc_data``
+     - 72%, was 65%
+     - 35 ps, was 0
+     - 256 data bits cross the spine to every partition
+   * - ``wc_credit``
+     - 65%, unchanged
+     - 0
+     - Spare of +44.0 ps and +2.4 ps
+   * - ``rd_valid``, ``rd_data``
+     - 79%, was 65%
+     - -10 ps, was 0
+     - The return crosses the spine to the east edge, and the spine captures up to 10 ps after the
+       partition launches
+
+The raised least delays let the partition drop hold buffers ahead of its input registers, which returns setup
+time to the write data. The return mux no longer qualifies the data with ``rd_valid`` (section Return path), so
+one share serves ``rd_valid`` and ``rd_data``. The shares are set in ``constraints/kvs_bank.func.sdc`` and
+``constraints/kvs_bank.shift.sdc`` and held by the port entries of ``signoff/kvs_bank.toml``. Both levels are
+rebuilt and signed off on this revision, and it is the only one.
 
 
 Cell budgets

@@ -22,15 +22,15 @@ kvs_bank,bench_read_beats_per_1024,1024
 kvs_bank,bench_read_latency_cycles,7
 kvs_bank,bench_workload_window_end_ns,2263
 kvs_bank,bench_workload_window_start_ns,1298
-kvs_bank,cell_area_um2,1710.9
+kvs_bank,cell_area_um2,1692.08
 kvs_bank,core_area_um2,13499.9
 kvs_bank,die_area_um2,13756.1
 kvs_bank,excepted_endpoints,0
 kvs_bank,exceptions,2
-kvs_bank,hold_slack_ns,0.013713
+kvs_bank,hold_slack_ns,0.012564
 kvs_bank,period_ns,0.943
-kvs_bank,power_mw,29.1333
-kvs_bank,setup_slack_ns,0.037651
+kvs_bank,power_mw,29.1242
+kvs_bank,setup_slack_ns,0.046239
 kvs_bank,synth_cells,7174
 kvs_bank,timed_endpoints,10724
-kvs_bank,wire_length_um,118751
+kvs_bank,wire_length_um,118352

@@ -25,13 +25,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Partition port budgets: the outside takes 65% of the period until the budget revision
+# Partition port budgets, as revised once from the flat slack of each port group
+# The outside takes 65% of the period, the write row and data 72% and the read data 79%. Inputs may give the
+# partition a least delay of up to 3.8% (36 ps), and the read data a negative one.
 [[timing.port]]
 name = "*"
-input_pct = [0, 65]
+input_pct = [3.8, 65]
 output_pct = [0, 65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "wc_row*"
+input_pct = [3.8, 72]
+
+[[timing.port]]
+name = "wc_data*"
+input_pct = [3.8, 72]
+
+[[timing.port]]
+name = "rd_*"
+output_pct = [0, 79]
 
 # Partition bench at its own pins, for write-buffer order and the credit loop
 [[extra_bench]]
