@@ -109,17 +109,15 @@ set head [trunk_leg ${middle}_leg $middle/A $middle_x $root_x $trunk_y]
 set root [trunk_buffer clk_root [list $head] $root_x $trunk_y]
 set trunk [get_cells {clk_root* clk_middle* clk_branch_* clk_tap_* clk_spine_*}]
 
-# Route the trunk wide on the top layers
-# The long legs set the trunk's delay, so they keep to M6 and M7 under a rule of five times the least
-# width, the kit's next legal width, and twice the spacing.
-create_ndr -name clock_trunk -width [list M4:M7 *$clock_trunk_width] -spacing [list M4:M7 *2]
+# Keep the trunk on the top layers
+# The long legs keep to M6 and M7 at the least width. The buses fill the band's M6 tracks, so a wider rule was
+# held on only a fifth of the trunk and left markers where its wide and narrow pieces met at vias.
 set trunk_nets {}
 foreach inst $trunk {
   set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $inst]/Y]]]
   [$block findNet $net] setSigType CLOCK
   if {[string match clk_tap_* [get_full_name $inst]]} continue
   if {[string match clk_spine_* [get_full_name $inst]]} continue
-  assign_ndr -ndr clock_trunk -net $net
   lappend trunk_nets $net
 }
 pnr_net_layers $trunk_nets $clock_trunk_layers

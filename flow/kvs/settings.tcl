@@ -57,7 +57,6 @@ set timing_corners {slow SS fast FF}
 # of buffers on either side balances the column.
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_step 200.0
-set clock_trunk_width 5
 set clock_trunk_layers M6-M7
 set clock_balance_buffers 12
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
