@@ -254,7 +254,7 @@ TOP_COMMON := $(PNR_HOOKS) flow/common/platform.tcl flow/common/parasitics.tcl f
 $(PARTITION_SLOW_LIB): $(PARTITION_LEF)
 	@test -f $@ || { echo "FAIL: $@ is missing"; exit 1; }
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-place top-picture top-routed-picture
 
 # Synthesis of the spine, with the partition as a black box timed by its view
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) tools/tools.mk
@@ -306,6 +306,14 @@ top-picture: $(TOP)/place.odb
 	$(call logged,$(TOP_LOGS)/picture.log,env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP)/place.def \
 	  PICTURE_PNG=doc/images/kvs_placed.png openroad -no_init -exit scripts/layout_picture.tcl)
 	@echo "picture: wrote doc/images/kvs_placed.png"
+
+# Picture of the routed top, for the README
+top-routed-picture: $(TOP)/final.odb
+	@echo "picture: routed kvs"
+	@mkdir -p doc/images
+	$(call logged,$(TOP_LOGS)/routed_picture.log,env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP)/final.def \
+	  PICTURE_RESOLUTION=0.5 PICTURE_PNG=doc/images/kvs_routed.png openroad -no_init -exit scripts/layout_picture.tcl)
+	@echo "picture: wrote doc/images/kvs_routed.png"
 
 # Clock tree and timing repair at the slow and fast corners, the shift mode's hold after it
 # The stages from the tree on run on 8 threads and time the partition by its view of each corner.

@@ -10,18 +10,22 @@ foreach flavour $::env(VT_FLAVOURS) {
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins, without the supply grid
+# Draw cells, macros, pins and signal wires, without the supply grid
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 0.25 $::env(PICTURE_PNG)
+  set resolution 0.25
+  if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+  save_image -resolution $resolution $::env(PICTURE_PNG)
 }
 
 # Write a small picture of the whole die from a window that closes again
