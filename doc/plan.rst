@@ -556,6 +556,31 @@ depth 4, which were 93.69 um tall:
 
 With the 98.28 um partition of run B2, the same derivation gives a height of 254.61 um at the same width.
 
+Outlines
+--------
+
+The outlines below are those that 54% partition utilization gives, derived above, and they hold from RTL freeze
+on. They are the goal for each level's die area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die width
+     - Die height
+     - Die area
+   * - ``kvs_bank``
+     - 139.968 um
+     - 98.280 um
+     - 13,756.1 um2
+   * - ``kvs``
+     - 601.344 um
+     - 254.610 um
+     - 153,108.2 um2
+
+Measured (run B8, routed): the partition's cells, taps and macros cover 54.5% of its core.
+
 The request, append, APB, clock and test pins lie on the west edge of the spine band and ``rdat_*`` on its east
 edge, on M4 and M6. Run R6 placed 409 pins on the west edge and 515 on the east edge. At every second track of
 M4 and M6, a 47.79 um edge offers 871 sites (47.79 / 0.096 + 47.79 / 0.128).
@@ -890,8 +915,9 @@ against a transaction-level reference model. Each run is selected with ``+test=N
      - Every drop cause and the reads of the dropped tokens, reads past token 63, all pages used and then
        released, a request at a full queue, the interrupt enables
    * - ``release``
-     - Release, reallocation and reuse, release with half a token accepted, behind queued reads, and swept
-       across page-opening appends
+     - Release, reallocation and reuse, release with half a token accepted, behind queued reads, swept across
+       page-opening appends, and held by reads while the next transfer's first beat waits in the skid buffer
+       behind a stalled append
    * - ``apb``
      - Every register, its wait states and each ``pslverr`` case
    * - ``resets``
@@ -910,7 +936,7 @@ completes, at an edge where its domain's reset is asserted, and when ``rdat_last
 is not 0 in a cycle without ``rdat_valid``. The partition bench drives ``kvs_bank`` alone for the write buffer's
 forwarding order, which the top's ports cannot show.
 
-Measured: all twelve runs pass, ``random`` counting once per seed. The partition bench has no result yet. The
+Measured: all twelve runs pass, ``random`` counting once per seed, and so do the partition bench's nine runs. The
 runs print these figures, which the top's sign-off bounds:
 
 .. list-table::
