@@ -962,3 +962,15 @@ runs print these figures, which the top's sign-off bounds:
 
 The project's own scripts cover scan shift through every chain, a four-state simulation in which no control
 output is unknown after reset, flat timing across both levels, and the floorplan and scan targets above.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen at commit 90148f3, the last change that the first full pass at both levels called
+for (the return mux merges the partitions' data by OR alone). From that commit on, CI also runs the line and branch
+coverage of both levels, and the outlines in section Outlines are the die-area goal of each level. A later change
+of function is made as an ECO on the frozen design.
+
+Measured at freeze: coverage 100% of lines and 99.2% of branches at the top, 100% and 100% in the partition.
+The mutant analysis catches 30 of 30 drawn mutants at the top, with 20 of 20 control mutants, and 30 of 30 with
+20 of 20 in the partition.
