@@ -599,7 +599,9 @@ held to 60 ps at the typical corner and the tree is built to meet it at the slow
 tree runs from the north pin down the middle and reaches the macro clock pins near the north end of the macros.
 The ``pclk`` tree is local to the APB registers, the bridge's ``pclk`` side and the ``pclk`` chain at the west end.
 
-Not yet measured. Runs B2 and R6 use ideal clocks.
+Measured at sign-off, SS: the partition's clock reaches its registers after 167.9 ps with 11.9 ps of skew (run
+B8), and the top's after 575.3 ps with 48.6 ps of skew among the spine's registers (run T12). The trunk is routed
+at the least width on M6 and M7 (runs/top_trunk.rst).
 
 
 Power grid
@@ -642,8 +644,8 @@ typical 0.7 V) from its M6 pins inward, and the top gets 2% (14 mV) from the bum
 Counting every macro as accessed makes the figure pessimistic. The cell power is an estimate until the workload
 run gives the activity.
 
-Not yet measured. Power from the workload activity and the static drop of each net at each level come with
-sign-off, and the trial analyses above are estimates outside the flow.
+Measured at sign-off with the workload's activity: the partition draws 29.1 mW and drops 0.34% (run B8), and the
+whole block draws 245.5 mW and drops 1.33% from the bumps (run T12). Both rest on the SRAM model's estimate.
 
 
 Timing budgets

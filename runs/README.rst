@@ -140,3 +140,63 @@ runs. runs/signoff.csv holds the figures of the last whole sign-off run, written
      - not run
      - 601.344 x 254.610 um
      - top_routing.rst
+   * - T9
+     - kvs
+     - whole sign-off (FAIL)
+     - -497 (reset input); +5.8 clocked
+     - 
+     - +11.7 (FF)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.610 um, 4,002.7 um2 spine cells
+     - top_routing.rst
+   * - B7
+     - kvs_bank, revised budgets
+     - routed (flow)
+     - +4.8
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 router markers
+     - 139.968 x 98.28 um
+     - budget_revision.rst
+   * - B8
+     - kvs_bank, revised budgets
+     - whole sign-off (PASS)
+     - +46.2
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 1,692.1 um2 cells, 54.5%
+     - budget_revision.rst
+   * - T10
+     - kvs on B8
+     - detailed route (stopped)
+     - -31.3 after the tree
+     - -182.6
+     - +10.0 (FF)
+     - 0
+     - 14 router markers
+     - 601.344 x 254.610 um
+     - top_trunk.rst
+   * - T11
+     - kvs on B8 (trial)
+     - routed (flow)
+     - +15.8
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router markers
+     - 601.344 x 254.610 um
+     - top_trunk.rst
+   * - T12
+     - kvs on B8
+     - whole sign-off (every check but two stale pending rows)
+     - +16.2
+     - 0
+     - +22.9 (FF)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.610 um, 4,206.5 um2 spine cells
+     - top_trunk.rst

@@ -4,19 +4,19 @@ kvs,bench_read_beats_per_1024,1024
 kvs,bench_read_latency_cycles,7
 kvs,bench_workload_window_end_ns,2263
 kvs,bench_workload_window_start_ns,1298
-kvs,cell_area_um2,4002.68
+kvs,cell_area_um2,4206.53
 kvs,core_area_um2,153108
 kvs,die_area_um2,153108
 kvs,excepted_endpoints,15163
 kvs,exceptions,15
-kvs,hold_slack_ns,0.011726
+kvs,hold_slack_ns,0.022926
 kvs,max_delays_ns,10.943
 kvs,period_ns,0.943
-kvs,power_mw,245.571
-kvs,setup_slack_ns,-0.496546
-kvs,synth_cells,18227
+kvs,power_mw,245.524
+kvs,setup_slack_ns,0.016246
+kvs,synth_cells,18281
 kvs,timed_endpoints,20617
-kvs,wire_length_um,740436
+kvs,wire_length_um,790999
 kvs_bank,bench_page_cross_stall_cycles,0
 kvs_bank,bench_read_beats_per_1024,1024
 kvs_bank,bench_read_latency_cycles,7
