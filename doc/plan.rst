@@ -601,7 +601,7 @@ The ``pclk`` tree is local to the APB registers, the bridge's ``pclk`` side and 
 
 Measured at sign-off, SS: the partition's clock reaches its registers after 167.9 ps with 11.9 ps of skew (run
 B8), and the top's after 575.3 ps with 48.6 ps of skew among the spine's registers (run T12). The trunk is routed
-at the least width on M6 and M7 (runs/top_trunk.rst).
+at the least width on M6 and M7 (runs T10 to T12).
 
 
 Power grid
