@@ -5,7 +5,8 @@ Runs
 This table lists every layout run of both levels that decided something. Timing is at SS with 5% OCV and 28 ps
 setup uncertainty. Placed figures use ideal clocks and estimated parasitics, routed figures extracted parasitics.
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
-runs. runs/signoff.csv holds the figures of the last whole sign-off run, written by its ``--record`` option.
+runs. runs/signoff.csv holds the figures of the last whole sign-off run, written by its ``--record`` option, and
+flat_timing.rst is the flat timing summary per instance of the latest layouts of both levels.
 
 .. list-table::
    :header-rows: 1
