@@ -201,3 +201,13 @@ flat_timing.rst is the flat timing summary per instance of the latest layouts of
      - 0 beyond stock markers
      - 601.344 x 254.610 um, 4,206.5 um2 spine cells
      - top_trunk.rst
+   * - S1
+     - both levels, make signoff from a clean checkout of 5a27907
+     - whole sign-off of both levels (PASS) and the own scripts (PASS)
+     - +46.2 partition, +16.2 top
+     - 0
+     - +12.6 partition, +22.9 top (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B8 and T12
+     - flat_timing.rst
