@@ -94,13 +94,14 @@ lists what each testbench run drives.
        typical-only view.
      - minor
      - The budget is 240 ps, and the figure is marked as an estimate.
-     - B2 (placed timing with the derate in the constraints). Routed timing is not yet run.
+     - B2 (placed timing with the derate in the constraints), and the routed sign-off runs B8 and T12 with the
+       same derate
    * - DR-11
      - The 4 mW added to each macro comes on top of the model's own clock power of about 2.9 mW, so each macro
        counts about 6.9 mW.
      - minor
      - None. The 4 mW is kept as added power, which makes the IR figure pessimistic, and the plan says so.
-     - Static IR of both levels at sign-off, not yet run
+     - Static IR of both levels at sign-off: 0.34% in the partition (B8), 1.33% at the top (T12)
    * - DR-12
      - Setting the write-buffer depth by cell count could add entries only to reach a size.
      - minor

@@ -514,8 +514,9 @@ The macros' lower-left corners lie at y = 0.54 um and at x = 0.54 um (``u_sram0`
 69.984 um (``u_sram1``) and 122.708 um (``u_sram3``).
 
 Measured (run B2, placed): 8,444 cells and 1,786 tap and end cells, 7,174 um2 with the macros, 53.1% of the
-core. The outline is 139.968 x 98.28 um, no longer the 140 x 118 um first estimated from 20,000 cells. The hold
-buffers are not yet measured, because hold repair follows the clock tree.
+core. The outline is 139.968 x 98.28 um, no longer the 140 x 118 um first estimated from 20,000 cells. The
+routed partition of run B8 holds 1,335 hold buffers and 1,692.1 um2 of cells in all, and covers 54.5% of its
+core.
 
 Every partition pin lies on the north edge, on M3 and M5 in turn. Column A's 384 data pins (``wc_data[127:0]``,
 ``rd_data[127:0]`` and ``rd_data[383:256]``, interleaved by bit) lie over x = 0.5 to 66 um, the 33 control and
