@@ -524,6 +524,21 @@ if {$top ne "kvs"} {
   exit 0
 }
 if {$worst_setup < 0 || $worst_hold < 0} { stop "negative slack: setup [ps $worst_setup] ps, hold [ps $worst_hold] ps" }
+
+# Hold the spine to its side of the revised budgets at the slow corner
+# A group with negative spare time meets flat timing only on the partition's own slack, which a change inside
+# the partition may take. The hold spares are printed and not judged here.
+if {$corner eq "SS"} {
+  if {![dict size $alone]} { stop "no pin times of kvs_bank alone, so the spare times cannot be judged" }
+  set over {}
+  foreach group $group_names {
+    set spare [lookup $groups $group spare_setup {}]
+    if {$spare eq ""} { stop "port group $group has no spare setup time" }
+    if {$spare < 0} { lappend over "$group [ps $spare] ps" }
+  }
+  if {[llength $over]} { stop "the spine takes more than its share of the period: [join $over {, }]" }
+  note "spare setup time of every port group is at least 0"
+}
 note "result PASS"
 write_summary
 exit 0
