@@ -22,6 +22,21 @@ module kvs_reset_sync (
   end
 
   // Bypass in test mode so scan controls the reset
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The bypass is a kit cell of its own, so that synthesis cannot merge it with the second stage. The raw
+  // reset then reaches only the two flops and this cell, where test_mode held at 0 blocks it.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_test_mode_invert (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional_mode),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule

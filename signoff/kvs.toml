@@ -116,8 +116,8 @@ reason = "the APB side sees the core's synchronized reset through the bridge's o
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "test_mode is held at 0 here, so each raw reset reaches the registers only through its synchronizer's second stage; synthesis merged the test-mode bypass into one gate with that stage's output, where the structure still shows a path from the raw reset"
+modes = ["shift"]
+reason = "test_mode is held at 1 in the shift mode, where the bypass cell of each reset synchronizer passes the raw reset straight to the registers so that the tester controls it; that is the purpose of the test mode"
 
 [[crossing]]
 scheme = "synchroniser"
