@@ -21,42 +21,23 @@
     "sync": true
   },
   "bench": {
-    "top": "kvs_tb",
+    "top": "kvs_bank_tb",
     "files": [
-      "rtl/kvs_sync.sv",
-      "rtl/kvs_reset_sync.sv",
-      "rtl/kvs_wr_ingress.sv",
-      "rtl/kvs_page_table.sv",
-      "rtl/kvs_free_list.sv",
-      "rtl/kvs_seq_state.sv",
-      "rtl/kvs_wr_issue.sv",
-      "rtl/kvs_read_seq.sv",
-      "rtl/kvs_return_mux.sv",
-      "rtl/kvs_apb_regs.sv",
-      "rtl/kvs_apb_bridge.sv",
-      "rtl/kvs.sv",
-      "model/kvs_ref.sv",
-      "tb/kvs_tb_if.sv",
-      "tb/kvs_bench.sv",
-      "tb/kvs_tb.sv"
+      "tb/kvs_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=page_cross",
-      "+test=ordering",
-      "+test=errors",
-      "+test=release",
-      "+test=apb",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_sweep",
-      "+test=findings",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=pending_two",
+      "+test=pending_three",
+      "+test=pair_drain",
+      "+test=full",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,19 +46,3 @@ input_pct = [3.8, 72]
 [[timing.port]]
 name = "rd_*"
 output_pct = [0, 79]
-
-# Partition bench at its own pins, for write-buffer order and the credit loop
-[[extra_bench]]
-top = "kvs_bank_tb"
-files = ["tb/kvs_bank_tb.sv"]
-plusargs = [
-  "+test=pending_two",
-  "+test=pending_three",
-  "+test=pair_drain",
-  "+test=full",
-  "+test=random +seed=1",
-  "+test=random +seed=2",
-  "+test=random +seed=3",
-  "+test=reset +seed=1",
-  "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
-]
