@@ -247,17 +247,34 @@ TOP_SHIFT_SDC := constraints/kvs.shift.sdc
 PARTITION_VIEWS ?= $(BANK)/views
 PARTITION_LEF := $(PARTITION_VIEWS)/kvs_bank.lef
 PARTITION_SLOW_LIB := $(PARTITION_VIEWS)/kvs_bank_SS.lib
-TOP_ENV = $(FLOW_ENV) MACRO_LEFS="$(PARTITION_LEF)" MACRO_LIBS="$(PARTITION_SLOW_LIB)" BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC)
+PARTITION_ALONE := $(PARTITION_VIEWS)/alone
+PARTITION_PORT_SLACK := $(PARTITION_ALONE)/pins_kvs_bank_func_SS.tsv
+PARTITION_BUDGET_LIB := $(PARTITION_VIEWS)/kvs_bank_SS_budget.lib
+TOP_ENV = $(FLOW_ENV) MACRO_LEFS="$(PARTITION_LEF)" MACRO_LIBS="$(PARTITION_BUDGET_LIB)" BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC)
 TOP_COMMON := $(PNR_HOOKS) flow/common/platform.tcl flow/common/parasitics.tcl flow/kvs/settings.tcl
 
 # The slow view comes with the abstract
 $(PARTITION_SLOW_LIB): $(PARTITION_LEF)
 	@test -f $@ || { echo "FAIL: $@ is missing"; exit 1; }
 
+# Slack of each partition port at its own budgets, timed by the same script and timer as flat timing
+$(PARTITION_PORT_SLACK): $(PARTITION_LEF) $(BANK)/final.v $(BANK_SDC) scripts/flat_timing.tcl
+	@echo "alone: kvs_bank at its budgets, func at SS"
+	$(call logged,$(PARTITION_ALONE)/alone.log,env FLAT_TOP=kvs_bank FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(PARTITION_ALONE) \
+	  FLAT_TOP_NETLIST=$(BANK)/final.v FLAT_TOP_SPEF=$(PARTITION_VIEWS)/kvs_bank_SS.spef FLAT_SDC=$(BANK_SDC) \
+	  FLAT_THREADS=$(THREADS) FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM sta -no_splash -exit scripts/flat_timing.tcl)
+
+# Budget view of the partition for the top's synthesis, placement and setup repair
+# Each setup and clock-to-output time takes the pin's slack at the partition's own budgets, so the spine is held
+# to its share of the period rather than to what the partition leaves over. Sign-off and the final timing use the
+# partition's real views.
+$(PARTITION_BUDGET_LIB): $(PARTITION_SLOW_LIB) $(PARTITION_PORT_SLACK) scripts/budget_view.py
+	python3 scripts/budget_view.py --lib $(PARTITION_SLOW_LIB) --slack $(PARTITION_PORT_SLACK) --out $@
+
 .PHONY: top-synth top-floorplan top-place top-picture top-routed-picture
 
 # Synthesis of the spine, with the partition as a black box timed by its view
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) tools/tools.mk
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(PARTITION_LEF) $(PARTITION_BUDGET_LIB) tools/tools.mk
 $(TOP_STAMPS)/synth.hash: $(TOP_SYNTH_INPUTS) FORCE
 	$(call content_stamp,$(TOP_SYNTH_INPUTS),$(VT_FLAVOURS) $(DONT_USE_CELLS) $(THREADS))
 
@@ -265,7 +282,7 @@ $(TOP)/synth.v: $(TOP_STAMPS)/synth.hash
 	@echo "synth: kvs"
 	@rm -rf $(TOP)/stages
 	$(call logged,$(TOP_LOGS)/synth.log,env DESIGN=kvs OUT_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VT_FLAVOURS="$(VT_FLAVOURS)" THREADS=$(THREADS) MACRO_LIBS="$(PARTITION_SLOW_LIB)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  VT_FLAVOURS="$(VT_FLAVOURS)" THREADS=$(THREADS) MACRO_LIBS="$(PARTITION_BUDGET_LIB)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  RTL_FILES="$(TOP_RTL)" BLACKBOXES=kvs_bank RESET_INPUTS="rst_n presetn" SDC_FILE=$(TOP_SDC) \
 	  SDC_HELPER_DIR=$(SDC_HELPER_DIR) STAGES_DIR=$(TOP)/stages $(SYNTH) $(SYNTH_SCRIPT))
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(TOP_LOGS)/synth.log | sed 's/^/synth: /'
@@ -273,7 +290,7 @@ $(TOP)/synth.v: $(TOP_STAMPS)/synth.hash
 top-synth: $(TOP)/synth.v
 
 # Floorplan, partitions, power grid, bump points, pins and scan swap
-TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) \
+TOP_FLOORPLAN_INPUTS := $(TOP)/synth.v $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_BUDGET_LIB) \
   flow/common/scan_swap.tcl flow/kvs/floorplan.tcl flow/kvs/pdn.tcl flow/kvs/pins.tcl
 $(TOP_STAMPS)/floorplan.hash: $(TOP_FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_ENV))
@@ -286,9 +303,9 @@ $(TOP)/floorplan.odb: $(TOP_STAMPS)/floorplan.hash
 top-floorplan: $(TOP)/floorplan.odb
 
 # Placement of the spine, scan stitching, repair and timing across the spine
-TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_SLOW_LIB) \
+TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_BUDGET_LIB) \
   flow/common/reports.tcl flow/common/layout_checks.tcl flow/kvs/scan_stitch.tcl flow/kvs/spine_paths.tcl \
-  flow/kvs/place.tcl
+  flow/kvs/centre_registers.tcl flow/kvs/place.tcl
 $(TOP_STAMPS)/place.hash: $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_PLACE_INPUTS),$(TOP_ENV))
 
@@ -318,9 +335,10 @@ top-routed-picture: $(TOP)/final.odb
 # Clock tree and timing repair at the slow and fast corners, the shift mode's hold after it
 # The stages from the tree on run on 8 threads and time the partition by its view of each corner.
 PARTITION_CORNER_LIBS := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/kvs_bank_$(corner).lib)
-TOP_LATE_ENV = $(TOP_ENV) THREADS=8 PARTITION_VIEWS=$(PARTITION_VIEWS) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
+TOP_LATE_ENV = $(TOP_ENV) THREADS=8 PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_BUDGET_LIB=$(PARTITION_BUDGET_LIB) \
+  SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 TOP_LATE_COMMON := $(PNR_HOOKS) flow/kvs/settings.tcl flow/kvs/corners.tcl flow/common/parasitics.tcl \
-  flow/common/reports.tcl flow/common/layout_checks.tcl $(PARTITION_LEF) $(PARTITION_CORNER_LIBS)
+  flow/common/reports.tcl flow/common/layout_checks.tcl $(PARTITION_LEF) $(PARTITION_CORNER_LIBS) $(PARTITION_BUDGET_LIB)
 TOP_CTS_INPUTS := $(TOP)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LATE_COMMON) flow/kvs/clock_report.tcl \
   flow/kvs/scan_enable_report.tcl flow/kvs/cts.tcl flow/kvs/cts_shift.tcl
 $(TOP_STAMPS)/cts.hash: $(TOP_CTS_INPUTS) FORCE

@@ -19,14 +19,23 @@ pnr_keep_port_buffers
 # Place the spine cells globally for timing
 global_placement -timing_driven {*}[pnr_global_place_options] -density $place_density -random_seed $place_seed
 
+# Move the write beat's registers to the middle of the partition pins that they drive
+# Each bit's wire reaches the same pin of all eight partitions, and its length is the same wherever the driver
+# stands between them, so the placer leaves these registers beside their sources at the west end, a whole spine
+# away from the east column. From the middle of the pins, the farthest is half as far. Inverters behind a
+# register move with it, and all stay fixed while the other cells are placed again around them.
+source $::env(FLOW_DIR)/kvs/centre_registers.tcl
+puts "place: [llength $centred] registers and inverters moved to the middle of their partition pins"
+
 # Stitch the chains by location
 source $::env(FLOW_DIR)/kvs/scan_stitch.tcl
 
 # Buffer the ports, scan ports included
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# Place the new cells among the others
+# Place the new cells among the others, then free the moved registers for legalization
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+foreach inst $centred { $inst setPlacementStatus PLACED }
 
 # Repair slew, load and fanout, the scan enable tree included
 estimate_parasitics -placement

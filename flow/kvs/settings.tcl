@@ -46,6 +46,7 @@ set apb_chain 16
 # Placement
 set place_density 0.60
 set place_seed 1
+set centred_pin_patterns {wc_row* wc_half wc_data*}
 
 # Timing corners of the tree and routing stages
 set timing_corners {slow SS fast FF}
