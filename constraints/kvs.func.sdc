@@ -27,9 +27,15 @@ if {[llength $sram_cells]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the mean clock arrival at the spine's registers
+# Flat timing across both levels names the spine register nearest that mean in spine_clock_reference, because
+# the partitions' registers would otherwise join the mean.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
+if {[info exists spine_clock_reference]} {
+  set core_outside [list -clock clk -reference_pin [get_pins $spine_clock_reference]]
+} else {
+  set core_outside [at_mean_arrival clk]
+}
 set apb_outside [at_mean_arrival pclk]
 
 # Read request interface

@@ -236,6 +236,37 @@ if {$unannotated > 0 || $partial > 0} {
   stop "$unannotated unannotated and $partial partially unannotated drivers (see $run_dir/annotation.rpt)"
 }
 
+# Name the region of a pin: an instance of the partition, or the top's own logic
+set home [expr {$top eq "kvs" ? "spine" : $top}]
+proc region_of {name} {
+  foreach bank $::banks {
+    if {[string match $bank/* $name]} { return $bank }
+  }
+  return $::home
+}
+
+# Name the spine register nearest the mean clock arrival of the spine's registers
+# The top's constraints count its port budgets from that mean, where the partitions are blocks. Flat, the
+# partitions' registers would join the mean and move it, so the constraints take this register instead. A
+# clock of any period serves here, since only the arrivals count; the constraints create it again.
+if {$top eq "kvs"} {
+  create_clock -name clk -period 1000 [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+  set spine_arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[region_of [get_full_name $pin]] ne $home} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($late) > 1e6} continue
+    lappend spine_arrivals [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+  }
+  if {![llength $spine_arrivals]} { stop "no clocked register found in the spine" }
+  set spine_mean [expr {[tcl::mathop::+ {*}[lmap entry $spine_arrivals { lindex $entry 1 }]] / [llength $spine_arrivals]}]
+  set spine_clock_reference [lindex [lsort -real -index 1 [lmap entry $spine_arrivals {
+    list [lindex $entry 0] [expr {abs([lindex $entry 1] - $spine_mean)}]
+  }]] 0 0]
+}
+
 # Read the mode's constraints behind the built tree
 # They set every port load before they ask for an arrival, so the parasitics read above stay valid.
 say "reading $sdc_file"
@@ -274,15 +305,6 @@ set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $run_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $run_dir/hold.rpt
-
-# Name the region of a pin: an instance of the partition, or the top's own logic
-set home [expr {$top eq "kvs" ? "spine" : $top}]
-proc region_of {name} {
-  foreach bank $::banks {
-    if {[string match $bank/* $name]} { return $bank }
-  }
-  return $::home
-}
 
 # Collect the mean clock latency of the registers of each region
 set latency_sum {}
