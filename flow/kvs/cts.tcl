@@ -156,11 +156,15 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set nearest [lsort -integer -index 1 [lmap centre $column_x { list $centre [expr {abs($x - $centre)}] }]]
   dict lappend column_registers [lindex $nearest 0 0] $pin
 }
-proc column_gap {x partition_pins} {
-  global column_registers insertion_table
+proc spine_mean {x} {
+  global column_registers
   estimate_parasitics -placement
   set arrivals [lmap pin [dict get $column_registers $x] { get_property $pin arrival_max_rise }]
-  set spine [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+proc column_gap {x partition_pins} {
+  global insertion_table
+  set spine [spine_mean $x]
   set inner [lmap pin [get_pins $partition_pins] {
     expr {[get_property $pin arrival_max_rise] + [table_at $insertion_table [get_property $pin slew_max]]}
   }]
@@ -190,11 +194,35 @@ foreach x $column_x root $spine_roots partition_pins $column_partition_pins {
   incr index
 }
 
+# Balance the columns against each other
+# A column's spine tree grows with its registers, so the columns reach them at different times, and the paths
+# between columns take that as skew. Buffers before the taps of the earlier columns delay them to the latest.
+set means [lmap x $column_x { spine_mean $x }]
+set latest [tcl::mathfunc::max {*}$means]
+set index 0
+foreach x $column_x tap $taps mean $means {
+  set location [list [expr {$x / double($dbu)}] [expr {$trunk_y / double($dbu)}]]
+  set gap [expr {$latest - $mean}]
+  set buffer_delay 25.0
+  set added 0
+  while {$gap > $buffer_delay / 2 && $added < $clock_balance_buffers} {
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $tap/A] -location $location \
+      -buffer_name clk_column_${index}_$added -net_name clk_column_${index}_${added}_net
+    incr added
+    set next [expr {$latest - [spine_mean $x]}]
+    set buffer_delay [expr {abs($gap - $next)}]
+    set gap $next
+  }
+  puts [format "cts: column %d delayed by %d buffers, %+.1f ps from the latest column" $index $added [expr {-$gap}]]
+  incr index
+}
+
 # Keep the trunk and the balance as built
-set_dont_touch [get_cells {clk_root* clk_middle* clk_branch_* clk_tap_* clk_spine_* clk_delay_*}]
+set_dont_touch [get_cells {clk_root* clk_middle* clk_branch_* clk_tap_* clk_spine_* clk_delay_* clk_column_*}]
 
 # Read the constraints again behind the tree
-# Port budgets now count from the mean clock arrival at the registers.
+# Port budgets now count from the mean clock arrival at the registers, as the wires estimated just before give it.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
