@@ -174,7 +174,7 @@ bank-gds: $(BANK)/final.gds
 # instead, without a clock tree, which is quicker while the top is planned.
 BANK_VIEWS_FROM ?= final
 BANK_VIEWS_SCRIPT := $(if $(filter place,$(BANK_VIEWS_FROM)),flow/kvs_bank/views.tcl,flow/kvs_bank/final_views.tcl)
-BANK_VIEWS_INPUTS := $(BANK)/$(BANK_VIEWS_FROM).odb $(BANK_SDC) $(BANK_COMMON) $(BANK_VIEWS_SCRIPT)
+BANK_VIEWS_INPUTS := $(BANK)/$(BANK_VIEWS_FROM).odb $(BANK_SDC) $(BANK_COMMON) flow/common/views_sdc.tcl $(BANK_VIEWS_SCRIPT)
 $(BANK_STAMPS)/views.hash: $(BANK_VIEWS_INPUTS) FORCE
 	$(call content_stamp,$(BANK_VIEWS_INPUTS),$(BANK_LATE_ENV) $(CORNERS) $(BANK_VIEWS_FROM))
 
@@ -410,3 +410,91 @@ top-gds: $(TOP)/final.gds
 top-layout: $(TOP)/final.gds $(TOP_REPORTS)/final.summary
 
 .PHONY: top-cts top-route top-final top-gds top-layout
+
+# Abstract and timing models of the top, one corner a session
+# Each corner times the partition by its own view and reads the wires that the final timing extracted.
+TOP_VIEWS := $(TOP)/views
+TOP_VIEWS_ENV = $(TOP_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS)
+TOP_FINAL_SPEFS := $(foreach corner,$(CORNERS),$(TOP)/final_$(corner)_func.spef)
+TOP_VIEWS_INPUTS := $(TOP)/final.odb $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_CORNER_LIBS) \
+  flow/common/views_sdc.tcl flow/kvs/final_views.tcl
+$(TOP_STAMPS)/views.hash: $(TOP_VIEWS_INPUTS) $(TOP_REPORTS)/final.summary FORCE
+	$(call content_stamp,$(TOP_VIEWS_INPUTS) $(TOP_FINAL_SPEFS),$(TOP_VIEWS_ENV) $(CORNERS))
+
+$(TOP_VIEWS)/kvs.lef: $(TOP_STAMPS)/views.hash
+	@for corner in $(CORNERS); do \
+	  echo "views: kvs at $$corner from final.odb"; \
+	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(PARTITION_VIEWS)/kvs_bank_$$corner.lib \
+	    $(PNR) flow/kvs/final_views.tcl > $(TOP_LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -40 $(TOP_LOGS)/views_$$corner.log; echo "FAIL: see $(TOP_LOGS)/views_$$corner.log"; exit 1; }; \
+	  grep -h "^views:" $(TOP_LOGS)/views_$$corner.log; \
+	done
+
+top-views: $(TOP_VIEWS)/kvs.lef
+
+# ----------------------------------------------------------------------------
+# Hand-off
+
+HANDOFF := build/handoff
+HANDOFF_RUN ?= local
+HANDOFF_FLAT := build/handoff_flat
+HANDOFF_FLAT_RUNS := func:SS func:FF shift:SS shift:FF
+
+.PHONY: top-views check-abstract test-check-abstract liberty-compare handoff
+
+# Abstracts against the floorplan: outline, pin sides and layers, obstructions, supply pins
+check-abstract: $(BANK)/views/kvs_bank.lef $(TOP_VIEWS)/kvs.lef
+	python3 scripts/check_abstract.py --lef $(BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl
+	python3 scripts/check_abstract.py --lef $(TOP_VIEWS)/kvs.lef --settings flow/kvs/settings.tcl --floorplan-def $(TOP)/floorplan.def
+
+# The check must refuse a partition abstract with a pin on the south edge or an open obstruction
+test-check-abstract: $(BANK)/views/kvs_bank.lef
+	python3 tests/cases/abstract_pin_south.py --lef $(BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl \
+	  --out $(BANK)/tests
+
+# Top timing model against the routed port timing, one corner a session
+liberty-compare: $(TOP_VIEWS)/kvs.lef
+	@for corner in $(CORNERS); do \
+	  echo "port timing: kvs at $$corner"; \
+	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(PARTITION_VIEWS)/kvs_bank_$$corner.lib \
+	    VIEWS_SDC=$(TOP_VIEWS)/kvs.views.sdc PORT_TIMING=$(TOP_REPORTS)/port_timing_$$corner.tsv \
+	    $(PNR) scripts/liberty_compare.tcl > $(TOP_LOGS)/port_timing_$$corner.log 2>&1 \
+	    || { tail -40 $(TOP_LOGS)/port_timing_$$corner.log; echo "FAIL: see $(TOP_LOGS)/port_timing_$$corner.log"; exit 1; }; \
+	  grep -h "^port timing:" $(TOP_LOGS)/port_timing_$$corner.log; \
+	done
+	python3 scripts/liberty_compare.py --views $(TOP_VIEWS) --routed $(TOP_REPORTS) --sdc $(TOP_SDC) \
+	  --corners $(CORNERS) --out $(TOP_REPORTS)/liberty_compare.txt
+
+# Flat timing per instance on the flow's own netlists and extracted wires
+# The timing script takes one top and one partition parasitics file a call, so each corner is a call of its own.
+HANDOFF_FLAT_INPUTS := $(TOP)/final.v $(BANK)/final.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(BANK_SDC) $(BANK_SHIFT_SDC) \
+  scripts/flat_timing.sh scripts/flat_timing.tcl
+HANDOFF_FLAT_SPEFS := $(foreach run,$(HANDOFF_FLAT_RUNS),\
+  $(TOP)/final_$(word 2,$(subst :, ,$(run)))_$(word 1,$(subst :, ,$(run))).spef) \
+  $(foreach corner,$(CORNERS),$(BANK)/final_$(corner).spef)
+$(HANDOFF_FLAT)/stamps/flat.hash: $(TOP)/final.odb $(BANK)/final.odb $(TOP_REPORTS)/final.summary \
+  $(BANK_REPORTS)/final.summary FORCE
+	$(call content_stamp,$(HANDOFF_FLAT_INPUTS) $(HANDOFF_FLAT_SPEFS),$(HANDOFF_FLAT_RUNS) $(PLATFORM_DIR) $(THREADS))
+
+# Every run goes ahead after a failure, and the target fails at the end.
+$(HANDOFF_FLAT)/flat.done: $(HANDOFF_FLAT)/stamps/flat.hash
+	@rm -f $@
+	@failed=""; \
+	for run in $(HANDOFF_FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=$(HANDOFF_FLAT)/flat_$${mode}_$$corner.log; \
+	  echo "flat timing: kvs in $$mode mode at $$corner"; \
+	  env MODES=$$mode CORNERS=$$corner FLAT_OUT=$(HANDOFF_FLAT) FLAT_THREADS=$(THREADS) \
+	    FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM TOP_NETLIST=$(TOP)/final.v BANK_NETLIST=$(BANK)/final.v \
+	    TOP_SPEF=$(TOP)/final_$${corner}_$$mode.spef BANK_SPEF=$(BANK)/final_$$corner.spef \
+	    bash scripts/flat_timing.sh > $$log 2>&1 || failed="$$failed $$run"; \
+	  grep -h "^flat timing: .* took\|^worst setup\|^result\|^flat timing: PASS\|^flat timing: FAIL" $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: flat timing of$$failed, see $(HANDOFF_FLAT)/flat_*.log"; exit 1; fi
+	@touch $@
+
+# Every handed-over view of both levels, the checks and the manifest
+handoff: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(BANK_REPORTS)/final.summary $(TOP)/final.gds \
+  $(TOP_REPORTS)/final.summary $(TOP_VIEWS)/kvs.lef check-abstract test-check-abstract liberty-compare \
+  $(HANDOFF_FLAT)/flat.done
+	python3 scripts/handoff.py --out $(HANDOFF) --bank $(BANK) --top $(TOP) --flat $(HANDOFF_FLAT) \
+	  --corners $(CORNERS) --flat-runs $(HANDOFF_FLAT_RUNS) --run "$(HANDOFF_RUN)"

@@ -9,17 +9,8 @@ file mkdir $views_dir
 # Restart from the routed layout
 read_db $build_dir/final.odb
 
-# Read the constraints without the port drivers
-# The timing model would otherwise count the clock driver into every arc, and the top adds its own.
-set source [open $::env(SDC_FILE)]
-set text [read $source]
-close $source
-set views_sdc $views_dir/$design.views.sdc
-set copy [open $views_sdc w]
-foreach line [split $text \n] {
-  if {![string match "set_driving_cell *" $line]} { puts $copy $line }
-}
-close $copy
+# Write the constraints without the port drivers
+source $::env(FLOW_DIR)/common/views_sdc.tcl
 set ::clock_tree_built 0
 read_sdc $views_sdc
 
