@@ -664,7 +664,10 @@ In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1, both
 ``test_mode`` passes both resets straight to the flops, and ``scan_en`` enables every clock gate. There are 17
 chains. Chain c (0 to 15) runs on ``clk`` through a share of the spine and through partition ``u_bankB`` with
 B = c div 2, first its chain 2 x (c mod 2) and then its chain 2 x (c mod 2) + 1. Chain 16 runs on ``pclk``. The
-data inverts along a chain, because the scan flop has only an inverted output.
+data inverts along a chain, because the scan flop has only an inverted output. The ports ``scan_in[c]`` and
+``scan_out[c]`` lie at the end of the block nearer the chain's partition, on the west edge for ``u_bank0``,
+``u_bank1``, ``u_bank4`` and ``u_bank5`` and on the east edge for the others. The other test ports are on the west
+edge.
 
 
 Partition ``kvs_bank``
@@ -673,8 +676,10 @@ Partition ``kvs_bank``
 The partition holds one bank of 256 rows of 512 bits, a write buffer of ``WBUF_DEPTH`` beats and the read path.
 ``WBUF_DEPTH`` is 6, and the top passes no other value. The spine drives the partition with read commands and
 write beats and merges its read data with that of the other partitions. Every input and output is registered at
-the pins. A budget is the outside share of the period, 65%, counted from the mean clock arrival at the pin
-registers.
+the pins. A budget is the outside share of the period, counted from the mean clock arrival at the pin registers:
+65% for most pins, 72% for the write row and data and 79% for the read data (*Sohar-KVS plan*, section Budget
+revision). The least outside delays are 25 ps for the read command, 35 ps for the write beat, -10 ps for the read
+data and 0 for the other pins.
 
 .. list-table::
    :header-rows: 1
@@ -700,11 +705,16 @@ registers.
      - 1, 8
      - input 613 ps
      - Read command for one row
-   * - ``wc_valid``, ``wc_row``, ``wc_half``, ``wc_data``
+   * - ``wc_valid``, ``wc_half``
      - in
-     - 1, 8, 1, 256
+     - 1, 1
      - input 613 ps
-     - Write beat for one half of one row
+     - Write beat valid, and the half of the row that it writes
+   * - ``wc_row``, ``wc_data``
+     - in
+     - 8, 256
+     - input 679 ps
+     - Row and data of the write beat
    * - ``wc_credit``
      - out
      - 2
@@ -713,7 +723,7 @@ registers.
    * - ``rd_valid``, ``rd_data``
      - out
      - 1, 512
-     - output 613 ps
+     - output 745 ps
      - Row data of a read, zero when ``rd_valid`` is 0
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - test

@@ -584,7 +584,10 @@ Measured (run B8, routed): the partition's cells, taps and macros cover 54.5% of
 
 The request, append, APB, clock and test pins lie on the west edge of the spine band and ``rdat_*`` on its east
 edge, on M4 and M6. Run R6 placed 409 pins on the west edge and 515 on the east edge. At every second track of
-M4 and M6, a 47.79 um edge offers 871 sites (47.79 / 0.096 + 47.79 / 0.128).
+M4 and M6, a 47.79 um edge offers 871 sites (47.79 / 0.096 + 47.79 / 0.128). From run T15 on, the scan ports of
+the eight clk chains through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7`` lie on the east edge instead,
+393 pins west and 531 east, because a chain enters its partition straight from its port (runs T15 and
+T16).
 
 Measured (run R6, placed): die 601.344 x 245.430 um, 28,188 spine cells of 4,015 um2, 74% of the die covered
 including the partitions, largest channel 10.368 um.
@@ -599,6 +602,8 @@ within 30 ps of their mean clock arrival, because the port budgets count from th
 held to 60 ps at the typical corner and the tree is built to meet it at the slow corner. Inside the partition the
 tree runs from the north pin down the middle and reaches the macro clock pins near the north end of the macros.
 The ``pclk`` tree is local to the APB registers, the bridge's ``pclk`` side and the ``pclk`` chain at the west end.
+The four column trees differ in size, because most spine registers stand at the west end and the write registers
+in the middle, so buffers before the taps of the earlier columns delay them to the latest (from run T17).
 
 Measured at sign-off, SS: the partition's clock reaches its registers after 167.9 ps with 11.9 ps of skew (run
 B8), and the top's after 575.3 ps with 48.6 ps of skew among the spine's registers (run T12). The trunk is routed
@@ -691,7 +696,10 @@ and output is registered at its pins.
      - 943 x 65%, 72% and 79%
 
 The partition shares are those of the budget revision below. The first plan gave every partition port 65%
-outside.
+outside. The top's flow holds the spine to these shares: its synthesis, placement and setup repair time the
+partition by a budget view, the slow view with each pin's setup or clock-to-output time moved by the pin's slack
+at the partition's own budgets (from run T13). A slack at a partition pin of the top is then the spare time that
+flat timing reports for that pin.
 
 Return path
 -----------
@@ -977,3 +985,9 @@ of function is made as an ECO on the frozen design.
 Measured at freeze: coverage 100% of lines and 99.2% of branches at the top, 100% and 100% in the partition.
 The mutant analysis catches 30 of 30 drawn mutants at the top, with 20 of 20 control mutants, and 30 of 30 with
 20 of 20 in the partition.
+
+One change of the frozen RTL followed, with no change of function. The reset synchronizer wrapper
+``kvs_reset_sync`` instantiates its test-mode bypass as kit cells (an inverter and an AO22), because synthesis
+had merged the bypass with the second stage into a gate whose consensus term passed the raw reset in the
+functional mode, and the crossings check could not verify the resets (record *Top: the reset crossing verified
+(T14)*). The partition's design bench is its own bench from then on, so that a release counts it.

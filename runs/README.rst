@@ -211,3 +211,53 @@ flat_timing.rst is the flat timing summary per instance of the latest layouts of
      - 0 beyond stock markers
      - as B8 and T12
      - flat_timing.rst
+   * - T13
+     - kvs on B8, budget view, write registers moved with their repeaters
+     - detailed route (stopped)
+     - -42.3 placed, -90.5 after the tree (budget view)
+     - -1330.9
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 601.344 x 254.610 um
+     - spine_budgets.rst
+   * - T14
+     - kvs on B8, write registers moved with one inverter
+     - routed (flow)
+     - +5.9
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0 router markers
+     - 601.344 x 254.610 um
+     - spine_budgets.rst, reset_crossing.rst
+   * - T15
+     - kvs on B8, partition slack from the flat timer, scan ports by partition
+     - routed (flow), sign-off slack check (FAIL)
+     - +17.6 flow, -21.6 sign-off
+     - 
+     - +28.1 (FF)
+     - 0
+     - 0 router markers
+     - 601.344 x 254.610 um
+     - spine_budgets.rst
+   * - T16
+     - kvs on B8, wires read before the constraints
+     - routed (flow)
+     - -10.6
+     - -43.5
+     - +15.3 (FF)
+     - 0
+     - 0 router markers
+     - 601.344 x 254.610 um
+     - spine_budgets.rst
+   * - T17
+     - kvs on B8, clock columns balanced
+     - routed (flow), flat timing (PASS)
+     - +7.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers
+     - 601.344 x 254.610 um
+     - spine_budgets.rst
