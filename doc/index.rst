@@ -11,3 +11,5 @@ pages, sequences reads and returns the data. It is built in ASAP7 for 1.06 GHz.
   protocol models and measured results.
 - `Sohar-KVS design review <design_review.rst>`_ lists the faults found in the plan, how each was fixed and
   which test or run covers it.
+- `Sohar-KVS integration notes <integration.rst>`_ tell the chip team how to place, supply, clock and reset the
+  block, and list the hand-off views.

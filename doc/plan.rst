@@ -586,7 +586,7 @@ The request, append, APB, clock and test pins lie on the west edge of the spine 
 edge, on M4 and M6. Run R6 placed 409 pins on the west edge and 515 on the east edge. At every second track of
 M4 and M6, a 47.79 um edge offers 871 sites (47.79 / 0.096 + 47.79 / 0.128). From run T15 on, the scan ports of
 the eight clk chains through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7`` lie on the east edge instead,
-393 pins west and 531 east, because a chain enters its partition straight from its port (runs T15 and
+391 signal pins west and 531 east, because a chain enters its partition straight from its port (runs T15 and
 T16).
 
 Measured (run R6, placed): die 601.344 x 245.430 um, 28,188 spine cells of 4,015 um2, 74% of the die covered

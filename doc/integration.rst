@@ -1,0 +1,627 @@
+===========================
+Sohar-KVS integration notes
+===========================
+
+Sohar-KVS is the key-value cache scratchpad of one matrix core, built in ASAP7 for 1.06 GHz (943 ps at SS,
+0.63 V, 100 C). Each matrix core of the chip places one top level ``kvs`` as a hard block. The block holds its
+eight bank partitions (``kvs_bank``, placed as ``u_bank0`` to ``u_bank7``) inside its GDS. You place it, feed
+its power mesh from the chip's bumps and connect its pins on its west and east edges. What the ports do is
+specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS plan*.
+
+Each figure on this page names the run that made it, partition run B8 or top run T17 of *Runs*. B8 passed its
+whole sign-off, run again with the partition's own bench as its design bench. T17 passed its whole sign-off on
+that partition.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``build/handoff/``. ``MANIFEST.txt`` in that folder lists
+each file with its size, SHA-256 digest and run, and the commit that wrote the folder with any files that
+differed from it. Take the files of one manifest together, because the top is built on the partition's abstract
+and timing views of the same pair of runs. Before it copies anything, ``make handoff`` holds both abstracts to
+the floorplan and times both levels flat, and both passed on B8 and T17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Partition, in ``kvs_bank/``
+     - Top, in ``kvs/``
+   * - GDS
+     - ``kvs_bank.gds``, the routed partition
+     - ``kvs.gds``, the routed top merged with the partition's GDS
+   * - LEF abstract
+     - ``kvs_bank.lef``, with its supply pins on M6
+     - ``kvs.lef``, with its supply pins on the M9 straps
+   * - Liberty
+     - ``kvs_bank_SS.lib``, ``kvs_bank_TT.lib``, ``kvs_bank_FF.lib``, from the routed layout in the ``func`` mode
+     - ``kvs_SS.lib``, ``kvs_TT.lib``, ``kvs_FF.lib``, the same
+   * - Netlist
+     - ``kvs_bank.v``, routed, with its scan chains
+     - ``kvs.v``, routed, with eight instances of ``kvs_bank``
+   * - SPEF
+     - ``kvs_bank_SS.spef``, ``kvs_bank_TT.spef``, ``kvs_bank_FF.spef``
+     - ``kvs_SS.spef``, ``kvs_TT.spef``, ``kvs_FF.spef``
+   * - SDC
+     - ``kvs_bank.func.sdc``, ``kvs_bank.shift.sdc`` and ``kvs_bank.views.sdc``
+     - ``kvs.func.sdc``, ``kvs.shift.sdc`` and ``kvs.views.sdc``
+   * - Flat timing summary, in ``flat_timing/``
+     - ``summary_kvs_bank_MODE_CORNER.txt``, the partition alone at its budgets
+     - ``summary_MODE_CORNER.txt``, per instance, both levels timed together
+
+MODE is ``func`` or ``shift``, and CORNER is SS or FF. The ``views`` SDC of each level is its ``func``
+constraints without the port drivers, and the Liberty views were written from it, so their arcs include no input
+driver and you add your own.
+
+The top's netlist holds each partition as an instance of ``kvs_bank``. To time across both levels, read it with
+the partition's netlist and SPEF in all eight instances, as the flat timing summary does. *Flat timing summary
+(runs B8 and T17)* gives that summary as a table.
+
+The SDC files of both levels take the reference of each port delay from the sign-off command's SDC procedure
+(``at_mean_arrival``), which names the register clock pin nearest the mean clock arrival. Outside this
+repository you need that procedure, or you replace the reference with the mean arrival given in `Clocks`_. When
+both levels are timed flat, the top's constraints take the spine register named in ``spine_clock_reference``
+instead, because the partitions' registers would otherwise move the mean.
+
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Level
+     - Outline
+     - Area
+     - Run
+   * - ``kvs``
+     - 601.344 x 254.610 um
+     - 153,108.2 um2
+     - T17
+   * - ``kvs_bank``
+     - 139.968 x 98.280 um
+     - 13,756.1 um2
+     - B8
+
+The outlines are the die-area goals fixed at RTL freeze (*Sohar-KVS plan*, section Outlines). Inside the top,
+the lower row of partitions is placed R0 from y = 5.130 um and the upper row MX from y = 151.200 um, which leaves
+the spine band between y = 103.410 and 151.200 um (T17). The top's core is its whole die, and its cell rows and
+its pins reach the die edge. No halo around the block is set for the chip. Inside the block, the top keeps a
+placement halo of 2 um around each partition, and the partition 2 um around each SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Orientation
+     - Effect
+     - Status
+   * - R0
+     - As built
+     - Signed off and analysed (T17)
+   * - MX
+     - Each pin stays on its edge at the mirrored height, and the layers keep their directions. The bump points
+       of `Supply`_ mirror with the block.
+     - Not analysed
+   * - MY, R180
+     - The pins of the west edge move to the east edge and those of the east edge to the west edge.
+     - Not analysed
+   * - R90, R270 and their mirrors
+     - The cell rows and the routing direction of each layer turn by 90 degrees against the chip's.
+     - Not supported
+
+The block uses all metal layers of the kit over its whole outline. Its signals and clocks route on M2 to M7,
+and its power grid adds M7 straps and an M8 and M9 mesh over the whole die. You therefore route no signal across
+the block. You reach it only at its pins and at the bump points of `Supply`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Layers
+     - Use inside ``kvs`` (T17)
+   * - M1, M2
+     - Cell rails, and signal wires on M2
+   * - M3 to M6
+     - Signals. The partitions route on M2 to M6, and the spine band carries its buses east on M4 and M6.
+   * - M7
+     - Signals and the clock trunk, and power straps 0.288 um wide with a VDD and VSS pair every 2.7 um
+   * - M8, M9
+     - Power mesh only, straps 1.6 um wide with each rail every 8 um
+
+Sign-off of T17 found no signal net above M7 and no supply wire above M9.
+
+
+Pins
+====
+
+The block has 922 signal pins, 391 on the west edge and 531 on the east edge, all within the spine band on the
+horizontal layers M4 and M6. The read data and the scan ports of the chains through ``u_bank2``, ``u_bank3``,
+``u_bank6`` and ``u_bank7`` are on the east edge, and every other port is on the west edge. The pin placer
+spreads each group over the band, and the groups overlap in height. Take each pin's position from the LEF
+abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 8 8 14 18
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Height (um)
+   * - Clocks and resets
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - 4
+     - west
+     - ``clk`` M4, ``rst_n``, ``pclk`` and ``presetn`` M6
+     - 123.152 to 130.668
+   * - Read request
+     - ``rreq_valid``, ``rreq_seq``, ``rreq_token``, ``rreq_count``
+     - 17
+     - west
+     - 12 M4, 5 M6
+     - 107.724 to 120.588
+   * - Read credit
+     - ``rreq_credit``
+     - 1
+     - west
+     - M6
+     - 114.576
+   * - Append/fill
+     - ``wr_valid``, ``wr_op``, ``wr_seq``, ``wr_page``, ``wr_last``, ``wr_data``
+     - 266
+     - west
+     - 157 M4, 109 M6
+     - 126.224 to 144.492
+   * - Write ready
+     - ``wr_ready``
+     - 1
+     - west
+     - M6
+     - 131.088
+   * - Read data
+     - ``rdat_valid``, ``rdat_last``, ``rdat_error``, ``rdat_data``
+     - 515
+     - east
+     - 305 M4, 210 M6
+     - 108.300 to 148.044
+   * - APB
+     - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
+     - 81
+     - west
+     - 47 M4, 34 M6
+     - 103.696 to 150.924
+   * - Interrupt
+     - ``irq``
+     - 1
+     - west
+     - M4
+     - 125.004
+   * - Test
+     - ``scan_en``, ``test_mode``, and ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11 and 16
+     - 20
+     - west
+     - 12 M4, 8 M6
+     - 103.440 to 151.184
+   * - Test
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 15
+     - 16
+     - east
+     - 9 M4, 7 M6
+     - 103.440 to 151.184
+
+The table is taken from the routed DEF of T17. The partition's 801 signal pins lie on its north edge on M3 and M5
+in turn, with column A's data pins over x = 0.549 to 65.724 um, the control, clock and scan pins over 66.501 to
+73.845 um and column B's data pins over 74.025 to 139.356 um (B8). Its supply pins are 18 M6 shapes for each net.
+
+
+Supply
+======
+
+The block is fed at the chip's bumps. One VDD and one VSS bump site stand every 40 um in x and y, with the VSS
+sites offset by 20 um in both. Each site feeds its rail at the four points where that rail's M8 and M9 straps
+cross under a 16 um pad. ``signoff/kvs_bumps.toml`` lists these M9 points in the block's coordinates, and the IR
+analysis holds them at the ideal supply. Your bumps must land on them for the figures below to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value (T17)
+   * - VDD sites
+     - (10, 10) um, then every 40 um up to (570, 210) um
+   * - VSS sites
+     - (30, 30) um, then every 40 um up to (590, 230) um
+   * - Points of a site
+     - 4 um either side of its centre in x and in y
+   * - Sites and points
+     - 90 sites and 360 points for each net
+   * - Mesh
+     - M8 and M9 straps 1.6 um wide, each rail every 8 um, VDD centred at 6 um and VSS at 2 um modulo 8 um
+
+The static IR limit of 3% per rail is split between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 22 12
+
+   * - Level
+     - Share
+     - VDD drop
+     - VSS drop
+     - Run
+   * - ``kvs_bank``, from its M6 pins
+     - 1%
+     - 0.395% (2.76 mV)
+     - 0.369% (2.58 mV)
+     - B8
+   * - ``kvs``, from the bump points
+     - 2%
+     - 1.48% (10.3 mV, in ``u_bank5``)
+     - 1.33% (9.33 mV, in ``u_bank7``)
+     - T17
+
+The drop of the chip's grid, bumps and package comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 28 12
+
+   * - Current estimate
+     - Value
+     - Run
+   * - Block power on the top bench's workload at TT, 0.7 V
+     - 272.5 mW, of which 258.8 mW in the eight partitions
+     - T17
+   * - Partition power on its own bench's workload (``random``, seed 1), which the top counts for each
+       partition
+     - 32.35 mW, of which 28.30 mW in its four SRAMs
+     - B8
+   * - Block current, 272.5 mW / 0.7 V
+     - 0.39 A
+     - derived from T17
+   * - Current of one bump site, 0.39 A over the 90 sites of a rail
+     - 4.3 mA
+     - derived from T17
+
+Each SRAM counts its model's own power and 4 mW while accessed, and all 32 are counted as accessed. The power,
+the current and the IR drop therefore rest on that estimate and are pessimistic.
+
+
+Clocks
+======
+
+The block has two clocks, ``clk`` (943 ps) and ``pclk`` (10 ns), asynchronous to each other. Both run at 10 ns in
+the ``shift`` mode. The ``clk`` tree starts at the west pin, runs a trunk along the spine band and drops to each
+partition's ``clk`` pin. The ``pclk`` tree stays local to the APB logic at the west end. The table gives the
+insertion delay from each clock pin to the registers, from the flow's clock reports of T17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 16 16 16
+
+   * - Clock
+     - Arrival at the registers
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - Mean, which the port budgets count from
+     - 572.6 ps
+     - 456.0 ps
+     - 388.8 ps
+   * - ``clk``
+     - Late arrival, least and most over 3,632 registers
+     - 557.8 to 638.8 ps
+     - 442.2 to 508.8 ps
+     - 375.2 to 433.7 ps
+   * - ``pclk``
+     - Mean, which the port budgets count from
+     - 103.6 ps
+     - 77.3 ps
+     - 62.8 ps
+   * - ``pclk``
+     - Late arrival, least and most over 110 registers
+     - 110.2 to 118.2 ps
+     - 81.5 to 89.7 ps
+     - 65.6 to 73.6 ps
+
+Sign-off of T17 reads the mean arrival of ``clk`` as 579.9, 463.3 and 396.2 ps, and of ``pclk`` as 104.7, 78.3
+and 63.7 ps, at SS, TT and FF. It holds the port registers of ``clk`` within 45.9 ps of their mean at SS (limit
+47.15 ps), and the worst clock-pin slew is 32.2 ps at TT (limit 60 ps).
+
+The port budgets count from the mean arrival at the block's port registers. Balance the block's ``clk`` pin as
+a sink whose insertion delay is the mean above, against the chip's registers that drive or capture the block's
+ports, so that both see the same edge. Any skew that your tree leaves between them counts against the budgets of
+`Port timing`_. Treat ``pclk`` the same way with its own insertion delay. The two clocks need no balance against
+each other, because the block synchronizes all crossings between them. The analysis assumed a
+``BUFx2_ASAP7_75t_R`` driving each clock pin.
+
+You need not treat the partitions separately. The top balances each partition's ``clk`` pin against the spine's
+registers of its column with the partition's insertion delay from its Liberty view, which T17 reads as 166.3 to
+173.1 ps at SS, 124.7 to 128.6 ps at TT and 102.2 to 104.4 ps at FF. It then delays the earlier of its four
+columns to the latest, so that paths between columns see little skew.
+
+
+Resets
+======
+
+Both resets are active low. Each is asserted asynchronously and released through a two-flop synchronizer of its
+clock, and both clocks must run while either reset is asserted. The rules below are those of *Sohar-KVS
+interface*, sections Clocks and resets, Core reset, Reset lengths and Initial credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Rule
+     - Value
+   * - Minimum length
+     - 50 ns for ``rst_n`` and for ``presetn``, alone or together, which is 53 ``clk`` and five ``pclk`` periods
+   * - Assertion
+     - ``wr_ready`` falls as soon as ``rst_n`` falls, and ``pready`` as soon as ``presetn`` falls. ``rdat_valid``
+       and ``rreq_credit`` are 0 after the first ``clk`` edge of a core reset.
+   * - Release
+     - Synchronized after two edges of the reset's clock. ``wr_ready`` rises at the latest after the third
+       ``clk`` edge after ``rst_n`` rises.
+   * - Initial credits
+     - Four ``rreq_credit`` pulses on consecutive cycles. The first is high in the 16th ``clk`` cycle after the
+       synchronized release, and you sample it at the 18th ``clk`` edge after ``rst_n`` rises, or at the 19th
+       when ``rst_n`` rises too close to an edge.
+   * - Read requester
+     - Must be out of reset by the first credit. Drive its reset from the same ``rst_n`` as the block's, which
+       ensures this.
+
+The constraints time both reset inputs from their clock's source edge, without the tree's latency. An assertion
+of ``rst_n`` must reach the synchronizers and ready gates within 943 ps, and one of ``presetn`` within 10 ns.
+Neither input has a hold check. In the ``func`` mode ``rst_n`` reaches only the two flops of its synchronizer and
+the test-mode bypass gate, and the synchronizer's output holds ``wr_ready`` low. In T17 the recovery slack at the
+core reset synchronizer is +681.4 ps at SS, and the worst path to ``wr_ready``, which starts at the
+synchronizer's second flop, has +60.1 ps of setup slack at SS against the ``wr_ready`` budget.
+
+
+Port timing
+===========
+
+The constraints give each port group a delay outside the block, counted from the mean clock arrival at its port
+registers (see `Clocks`_). The least outside delay is 0 throughout. Each input is driven by a
+``BUFx2_ASAP7_75t_R`` and each output drives 10 fF. Setup uncertainty is 28 ps, hold uncertainty 8 ps, and OCV
+is 5% early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 8 18 16
+
+   * - Group
+     - Ports
+     - Clock
+     - Mode
+     - Outside delay
+     - Left inside
+   * - Read request
+     - ``rreq_valid``, ``rreq_seq``, ``rreq_token``, ``rreq_count``
+     - ``clk``
+     - ``func``
+     - input 377 ps
+     - 538 ps
+   * - Read credit
+     - ``rreq_credit``
+     - ``clk``
+     - ``func``
+     - output 424 ps
+     - 491 ps
+   * - Append/fill
+     - ``wr_valid``, ``wr_op``, ``wr_seq``, ``wr_page``, ``wr_last``, ``wr_data``
+     - ``clk``
+     - ``func``
+     - input 472 ps
+     - 443 ps
+   * - Write ready
+     - ``wr_ready``
+     - ``clk``
+     - ``func``
+     - output 472 ps
+     - 443 ps
+   * - Read data
+     - ``rdat_valid``, ``rdat_last``, ``rdat_error``, ``rdat_data``
+     - ``clk``
+     - ``func``
+     - output 613 ps
+     - 302 ps
+   * - APB and interrupt
+     - Inputs ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, outputs ``prdata``, ``pready``,
+       ``pslverr``, ``irq``
+     - ``pclk``
+     - ``func``
+     - input and output 3.0 ns
+     - 6,972 ps
+   * - Scan chains 0 to 15
+     - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``clk``
+     - ``func``
+     - input and output 283 ps
+     -
+   * - Scan chain 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``pclk``
+     - ``func``
+     - input and output 3.0 ns
+     -
+   * - Every port but the resets
+     -
+     - the port's
+     - ``shift``
+     - input and output 3.0 ns
+     -
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - source edge
+     - both
+     - see `Resets`_
+     -
+
+The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B8 in T17, the
+worst path from or to a top port has +53.4 ps of setup at SS and +18.4 ps of hold at FF in the ``func`` mode.
+
+The top's Liberty views leave out two margins that its own timing holds: the 28 ps setup uncertainty on every
+setup arc and the 5% late derate on every clock-to-output arc. You must therefore apply your own uncertainty and
+derate to the block's arcs when you time it by these views. ``make liberty-compare`` times each view against the
+routed timing of T17 with both margins, and the view is early by these amounts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 34 22
+
+   * - Corner
+     - Setup arcs, every input group
+     - Clock-to-output, least and most over the output groups
+     - Clock-to-output, ``rdat_*``
+   * - SS
+     - 27.8 to 28.0 ps
+     - 21.5 ps (``irq``) to 63.9 ps (``scan_out[5]``)
+     - 48.8 ps
+   * - TT
+     - 27.9 to 28.0 ps
+     - 14.5 ps (``irq``) to 46.5 ps (``scan_out[5]``)
+     - 39.1 ps
+   * - FF
+     - 27.9 to 28.0 ps
+     - 10.7 ps (``irq``) to 37.9 ps (``scan_out[5]``)
+     - 33.0 ps
+
+The partition's constraints give the outside a share of the period, counted from the mean clock arrival at its
+pin registers: 65% for most pins, 72% for the write row and data and 79% for the read data. These are the shares
+of the one budget revision (*Sohar-KVS plan*, section Budget revision), and the ``shift`` mode gives the same
+shares of its 10 ns period. The top's flow holds the spine inside them, and in the flat timing of B8 in T17 the
+least spare that the spine leaves at SS is +44.7 ps on ``wc_*``, +28.0 ps on ``rd_*`` and +52.7 ps on
+``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition ports
+     - Outside share (setup)
+     - Least outside delay (hold)
+   * - ``rc_valid``, ``rc_row``
+     - 65% (613 ps)
+     - 25 ps
+   * - ``wc_valid``, ``wc_half``
+     - 65% (613 ps)
+     - 35 ps
+   * - ``wc_row``, ``wc_data``
+     - 72% (679 ps)
+     - 35 ps
+   * - ``wc_credit``
+     - 65% (613 ps)
+     - 0
+   * - ``rd_valid``, ``rd_data``
+     - 79% (745 ps)
+     - -10 ps
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - 65% (613 ps)
+     - 0
+
+
+Scan
+====
+
+The block is full scan. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
+(100 MHz). In the ``func`` mode both are 0, and ``test_mode`` is static. ``test_mode`` passes both resets
+straight to the flops, and ``scan_en`` enables the clock gates. No chain mixes clocks, and the chains hold no
+lockup latches. The scan flops have an inverted output only, and a chain with an odd number of flops therefore
+returns its input inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 46 12 16
+
+   * - Chain
+     - Clock
+     - Path
+     - Flops
+     - Output
+   * - 0 and 4
+     - ``clk``
+     - A share of the spine and chains 0 and 1 of ``u_bank0`` (chain 0) or ``u_bank2`` (chain 4)
+     - 1,297
+     - inverted
+   * - c = 1 to 3, 5 to 15
+     - ``clk``
+     - A share of the spine and two chains of ``u_bankB`` with B = c div 2, first its chain 2 x (c mod 2) and
+       then its chain 2 x (c mod 2) + 1
+     - 1,298
+     - true
+   * - 16
+     - ``pclk``
+     - The ``pclk`` registers of the spine
+     - 108
+     - true
+   * - Partition 0 to 3
+     - ``clk``
+     - Inside ``kvs_bank``
+     - 535, 536, 535, 536
+     - 0 and 2 inverted
+
+The ports of each ``clk`` chain stand at the end of the block nearer its partition, so chains 4 to 7 and 12 to 15
+(through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7``) enter and leave at the east edge, and all other
+test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T17 and B8. The scan
+shift simulation shifted through all chains of B8 and of T12, whose chains have the same lengths, and passed. It
+was not run on T17. The longest chain takes 1,298 shift cycles, which is 12.98 us at 10 ns. The ``shift`` mode
+met timing at 10 ns in T17 with +6,042.7 ps of setup at SS and +9.7 ps of hold at FF.
+
+
+What was not run or rests on estimates
+======================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Effect
+   * - SRAM model
+     - ``fakeram_256x128`` has a typical view only, which the constraints derate by 10% early and late.
+       Paths through an SRAM (B8), and the power, current and IR drop above, are estimates.
+   * - SRAM layout
+     - The kit has no SRAM layout. The GDS of both levels holds the SRAM cells empty, and DRC and LVS took them
+       as black boxes by their LEF pins (B8, T17). A real macro layout must replace them before chip-level DRC
+       and LVS.
+   * - TT not timed flat
+     - Flat timing ran at SS and FF in both modes. At TT each level was timed alone by sign-off, with +88.9 ps
+       of setup in B8 and +146.7 ps in T17 (``func``).
+   * - Partitions timed as abstracts
+     - The top's sign-off (T17) times each partition by its Liberty view, which is written from the routed
+       partition in the ``func`` mode. Only the flat timing of B8 in T17 times the partitions from their netlist
+       and SPEF. The top's LVS traced the partitions to their pins only, and the top's power counts each
+       partition at the 32.35 mW of B8.
+   * - Top's Liberty views
+     - Only their setup and clock-to-output arcs were compared with the routed timing. Their hold arcs and least
+       clock-to-output were not.
+   * - Reset assertion
+     - An assertion of ``rst_n`` reaches ``wr_ready`` through the asynchronous clear of the synchronizer's
+       flops. No figure on this page times that path against its 943 ps bound (T17).
+   * - Extraction corners
+     - The SPEF of SS, TT and FF come from one set of extraction rules and have the same wire capacitance
+       (147.5 pF in T17, 16.6 pF in B8). Only the cells differ between corners.
+   * - DRC, LVS and antennas
+     - The DRC deck ran on 318 of the top's 1,586 windows (T17) and on 36 of the partition's 140 (B8). It left
+       533,219 markers at the top and 12,878 in the partition unjudged, in rules that stock blocks also break.
+       The kit has no LVS deck and no antenna rules. LVS traced metal to the cell pins without extracting
+       devices, and no antenna check ran.
+   * - Scan enable and capture
+     - ``scan_en`` and ``test_mode`` are constant in each mode, and their switching is not timed. A capture
+       cycle with ``test_mode`` at 1 is not a constrained mode either. ``scan_en`` reaches 3,738 scan flops,
+       16 clock gates and the eight partitions through 216 buffers in 15 levels (T17).
+   * - Power activity
+     - The activity comes from a simulation without cell delays and leaves glitch power out (B8, T17).
+   * - Orientation and halo
+     - Only R0 was built and analysed, and no halo for the chip is set.
+   * - Clean rebuild
+     - ``make signoff`` from a clean checkout (run S1) rebuilt T12, and has not been repeated for T17.
