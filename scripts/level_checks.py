@@ -19,6 +19,8 @@ PARTITION_COUNT = 8
 LOWER_ROW_ORIENT = "R0"
 UPPER_ROW_ORIENT = "MX"
 EAST_PORTS = re.compile(r"^rdat_")
+CHAIN_PORTS = re.compile(r"^scan_(?:in|out)\[(\d+)\]$")
+CORE_CHAINS = 16
 CLOCK_FIGURES = ("clock_latency_ns", "clock_skew_ns")
 CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef")
@@ -222,8 +224,10 @@ def main():
     say(f"{sum(1 for use, _ in bank_pins.values() if use not in ('POWER', 'GROUND'))} signal pins of each instance checked")
 
     # Top ports on the spine's west and east ends
+    # The two ports of a clk scan chain go to the end nearer the chain's partition, u_bank(chain / 2).
     say("top port sides")
     west_edge, east_edge = top["die"][0], top["die"][2]
+    die_centre = (west_edge + east_edge) / 2
     counts = {"west": 0, "east": 0}
     for name, pin in sorted(top["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -232,6 +236,12 @@ def main():
             continue
         x = int(pin["place"][1])
         side = "east" if EAST_PORTS.match(name) else "west"
+        chain = CHAIN_PORTS.match(name)
+        if chain and int(chain.group(1)) < CORE_CHAINS:
+            partition = instances.get(f"u_bank{int(chain.group(1)) // 2}")
+            if not check(partition is not None, f"ports: {name} has no partition u_bank{int(chain.group(1)) // 2}"):
+                continue
+            side = "east" if partition["x"] + width * top_dbu / 2 > die_centre else "west"
         counts[side] += 1
         if side == "east":
             check(max(x + max(int(rect[1]), int(rect[3])) for rect in pin["layers"]) == east_edge,
