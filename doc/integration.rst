@@ -10,7 +10,9 @@ specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS pla
 
 Each figure on this page names the run that made it, partition run B8 or top run T17 of *Runs*. B8 passed its
 whole sign-off, run again with the partition's own bench as its design bench. T17 passed its whole sign-off on
-that partition.
+that partition. Release 1.0 (commit 092597a) is those two layouts: its release run S4 rebuilt them bit for bit
+from a clean checkout, and passed both sign-offs, the project's own checks, ``make handoff`` and the release bars
+at both levels (runs/release.rst).
 
 
 Hand-off views
@@ -572,9 +574,9 @@ returns its input inverted.
 The ports of each ``clk`` chain stand at the end of the block nearer its partition, so chains 4 to 7 and 12 to 15
 (through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7``) enter and leave at the east edge, and all other
 test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T17 and B8. The scan
-shift simulation shifted through all chains of B8 and of T12, whose chains have the same lengths, and passed. It
-was not run on T17. The longest chain takes 1,298 shift cycles, which is 12.98 us at 10 ns. The ``shift`` mode
-met timing at 10 ns in T17 with +6,042.7 ps of setup at SS and +9.7 ps of hold at FF.
+shift simulation shifted through all chains of B8 and of T17 in the release run S4, and passed. The longest chain
+takes 1,298 shift cycles, which is 12.98 us at 10 ns. The ``shift`` mode met timing at 10 ns in T17 with +6,042.7
+ps of setup at SS and +9.7 ps of hold at FF.
 
 
 What was not run or rests on estimates
@@ -624,4 +626,5 @@ What was not run or rests on estimates
    * - Orientation and halo
      - Only R0 was built and analysed, and no halo for the chip is set.
    * - Clean rebuild
-     - ``make signoff`` from a clean checkout (run S1) rebuilt T12, and has not been repeated for T17.
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.0 with an empty build folder (run
+       S4) rebuilt B8 and T17 bit for bit and passed. The protocol models are not part of that rebuild.

@@ -991,3 +991,34 @@ One change of the frozen RTL followed, with no change of function. The reset syn
 had merged the bypass with the second stage into a gate whose consensus term passed the raw reset in the
 functional mode, and the crossings check could not verify the resets (record *Top: the reset crossing verified
 (T14)*). The partition's design bench is its own bench from then on, so that a release counts it.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 092597a, the RTL of the freeze with the reset bypass as kit cells, the layouts of
+partition run B8 and top run T17, and the scripts that check them. Its release run is S4 (runs/release.rst): a
+clean checkout of the commit with an empty build folder, on 8 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``: layouts of both levels, sign-off of each, the project's own scripts
+     - SIGNOFF PASS for ``kvs_bank`` (29 checks) and ``kvs`` (30 checks); own scripts PASS
+     - 3,874 s (layouts 293 s, ``kvs_bank`` 348 s, ``kvs`` 2,008 s, own scripts 1,225 s)
+   * - ``make handoff``
+     - views and manifest written; abstract checks and flat timing PASS; top Liberty compared with routed timing
+     - 709 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks, nothing open
+     - 386 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 2,061 s
+
+At the release, the benches that count give 100% of lines and branches in the partition and 100% of lines and
+99.6% of branches at the top. The mutant analysis catches 30 of 30 drawn mutants and 20 of 20 control mutants in
+the partition, and 29 of 30 and 20 of 20 at the top, whose survivor cannot be caught (README, weaknesses). The
+layouts that S4 rebuilt are those of runs B8 and T17, bit for bit.

@@ -5,8 +5,9 @@ Runs
 This table lists every layout run of both levels that decided something. Timing is at SS with 5% OCV and 28 ps
 setup uncertainty. Placed figures use ideal clocks and estimated parasitics, routed figures extracted parasitics.
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
-runs. runs/signoff.csv holds the figures of the last whole sign-off run, written by its ``--record`` option, and
-flat_timing.rst is the flat timing summary per instance of the latest layouts of both levels.
+runs. runs/signoff.csv holds the figures of the whole sign-off runs B8 and T17, written by their ``--record``
+option, which later runs and releases compare with. flat_timing.rst is the flat timing summary per instance of
+the latest layouts of both levels, and release.rst records the release runs S2 to S4.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +262,33 @@ flat_timing.rst is the flat timing summary per instance of the latest layouts of
      - 0 router markers
      - 601.344 x 254.610 um
      - spine_budgets.rst
+   * - S2
+     - both levels, make signoff from a clean checkout of a0eed2f
+     - whole sign-off of both levels (PASS), own scripts (level checks FAIL on 16 scan port sides)
+     - +46.2 partition, +52.0 top
+     - 0
+     - +12.6 partition, +9.7 top (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B8 and T17
+     - release.rst
+   * - S3
+     - both levels, make signoff of 092597a on the build folder of S2
+     - whole sign-off of both levels and own scripts (PASS), make handoff, --release at both levels (PASS)
+     - +46.2 partition, +52.0 top
+     - 0
+     - +12.6 partition, +9.7 top (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B8 and T17
+     - release.rst
+   * - S4
+     - both levels, release 1.0: make signoff from a clean checkout of 092597a and an empty build folder
+     - whole sign-off of both levels and own scripts (PASS), make handoff, --release at both levels (PASS)
+     - +46.2 partition, +52.0 top
+     - 0
+     - +12.6 partition, +9.7 top (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B8 and T17
+     - release.rst

@@ -7,7 +7,8 @@ This is the flat timing summary that is handed over with the GDS of both levels.
 all eight instances, each with the flow's extracted parasitics of its level, under the top's constraints of each
 mode. The top's port budgets count from the spine register nearest the spine's mean clock arrival, as in the top's
 own sign-off. The table gives the worst slack in ps of every path that ends in, starts from or crosses into a
-region. Setup binds at SS and hold at FF, so the table shows those corners. Both modes pass at both corners.
+region. Setup binds at SS and hold at FF, so the table shows those corners. Both modes pass at both corners. The
+``make handoff`` of release run S4 wrote summary files equal byte for byte to those that this table was taken from.
 
 .. list-table::
    :header-rows: 1

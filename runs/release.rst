@@ -1,0 +1,143 @@
+=====================================
+Release 1.0: the release runs (S2-S4)
+=====================================
+
+Release 1.0 is commit 092597a. Three runs of ``make signoff`` led to it. Each started from a fresh clone of the
+repository at the commit named, in a folder of its own, on 8 cores (``SIGNOFF_CORES = 8``, ``THREADS = 4`` in the
+layout flow). The figures of every run below are those of the partition's layout B8 and the top's layout T17,
+which each run rebuilt from the committed files.
+
+S2: make signoff of a0eed2f (failed on the level checks)
+========================================================
+
+``make signoff`` from an empty build folder ran for 3,504 s and exited with an error. Both levels gave SIGNOFF
+PASS (the partition 29 checks, the top 30), and scan shift, the four-state reset check, the SLVT share and flat
+timing passed. The level checks failed::
+
+    FAIL ports: scan_in[12] is not on the west edge
+    FAIL ports: scan_in[13] is not on the west edge
+    ...
+
+The 16 failing ports are the scan inputs and outputs of the chains of the east columns, which run T15 moved to
+the east edge of the top, next to their partitions (doc/plan.rst, section Outlines). The level checks still
+held every port but the read data to the west edge. Commit 092597a takes each scan port's side from its chain's
+partition. On the layout of S2 the checks then pass (391 ports on the west edge, 531 on the east); on the layout of
+S1, whose scan ports all stand on the west edge, they fail (``scan_in[12] is not on the east edge``).
+
+S3: make signoff of 092597a, in S2's build folder
+=================================================
+
+A clean checkout of 092597a ran ``make signoff`` in the build folder of S2. The flow's stages are redone when the
+content of their inputs changes, and no input of a flow stage changed between a0eed2f and 092597a, so S3 reran the
+sign-off of both levels and the project's own scripts on the layouts of S2. It passed in 3,571 s. One ``make
+handoff`` in the same folder, started beside it, passed in 834 s. ``signoff run signoff/NAME.toml --release
+--record`` then stopped with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of
+your own``, since the record (runs/signoff.csv) was written by the whole runs of B8 and T17 and a release compares
+with it. Without ``--record``, ``--release`` passed at the partition in 336 s and at the top in 2,029 s.
+
+Since S3 did not begin with an empty build folder, it is not the run of record. S4 repeats it from empty.
+
+S4: the release run
+===================
+
+A fresh clone of 092597a, with ``build`` linked to an empty folder, ran ``make signoff``, then
+``make handoff HANDOFF_RUN="kvs_bank=S4 kvs=S4"``, then ``signoff run signoff/NAME.toml --release`` for the
+partition and then the top, each in its own output folder. The work tree had no change before or after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Layouts of both levels, the partition's views
+     - synthesis to GDS, both levels
+     - 293 s
+   * - Sign-off of ``kvs_bank``
+     - SIGNOFF PASS, 29 checks
+     - 348 s
+   * - Sign-off of ``kvs``
+     - SIGNOFF PASS, 30 checks
+     - 2,008 s
+   * - Own scripts
+     - scan shift, four-state reset check, SLVT share, flat timing, level checks: all PASS
+     - 1,225 s
+   * - ``make signoff`` in all
+     - exit 0
+     - 3,874 s
+   * - ``make handoff``
+     - views of both levels; both abstracts held to the floorplan (PASS) and their two bad-input cases seen to
+       fail; top Liberty timed against the routed top at SS, TT and FF; flat timing of both modes at SS and FF
+       (PASS); manifest of 32 files, commit 092597a, tree clean
+     - 709 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks
+     - 386 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks
+     - 2,061 s
+
+The rebuilt layouts are those of runs B8 and T17, bit for bit: the partition's DEF and netlist and the top's DEF
+and netlist have the same SHA-256 as in the project's working build (partition DEF ``3cbda125ef5f``, netlist
+``ab9fb15bf526``; top DEF ``554c72cb9605``, netlist ``1c650f8cfd1b``), as do both synthesized netlists. Of the 32
+files of the hand-off manifest, 30 have the same SHA-256 as in S3. The two GDS files differ in the dates that
+each library and structure record carries; a comparison of the GDS of S3 and S4 record by record, with those
+dates set aside, found every other record equal, at both levels.
+
+Verdict lines, the same in ``make signoff`` and in the two release runs::
+
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The end of the top's release run::
+
+    PASS  routing      6 of 6 items passed, 1498 s
+    PASS  drc          3 of 3 items passed, 2053 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The whole of S4 ran from 15:17:39 to 17:14:49 UTC, 7,030 s. The record checks of every run compared the figures
+with runs/signoff.csv and passed (14 items in the partition, 20 at the top).
+
+Figures of the sign-off runs::
+
+    kvs_bank: synth_cells=7174 die_area_um2=13756 cell_area_um2=1692.1 power_mw=32.353 period_ns=0.943
+              setup_slack_ns=0.046239 hold_slack_ns=0.012564 timed_endpoints=10724
+    kvs:      synth_cells=17841 die_area_um2=1.5311e+05 cell_area_um2=4121.1 power_mw=272.5 period_ns=0.943
+              setup_slack_ns=0.051999 hold_slack_ns=0.009689 timed_endpoints=20616
+              bench_read_latency_cycles=7 bench_read_beats_per_1024=1024 bench_page_cross_stall_cycles=0
+
+The project's own scripts::
+
+    scan shift: PASS: 4 chains of kvs_bank, 2142 flops, shifted 1200 cycles
+    scan shift: PASS: 17 chains of kvs, 20874 flops, shifted 2724 cycles
+    xcheck: PASS: kvs_bank, 4 outputs (rd_data, rd_valid, scan_out, wc_credit) as required after a 50 ns reset
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid,
+            rreq_credit, wr_ready) as required after a 50 ns reset
+    slvt share: PASS: 0 of 10170 standard cells are SLVT, 0.0% against at most 28%
+    slvt share: PASS: 0 of 32717 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: func SS, FF and shift SS, FF: result PASS each
+    level checks: PASS (0 faults)
+
+Flat timing on the sign-off parasitics, worst over the eight instances, in ps. The setup columns are those of
+the func table at SS and the hold columns those of the func table at FF; the shift tables give the same hold
+figures::
+
+    group      dir     setup at SS                      hold at FF                  spare_su (SS) spare_ho (FF)
+    rc_*       in      614.1 u_bank3/rc_row[1]          44.1 u_bank3/rc_valid          428.7     19.0
+    wc_*       in      117.6 u_bank3/wc_valid           38.0 u_bank1/wc_data[251]       62.7     16.8
+    wc_credit  out     248.6 u_bank7/wc_credit[1]       33.8 u_bank5/wc_credit[0]       99.2    -19.8
+    rd_*       out      92.8 u_bank4/rd_data[335]       49.6 u_bank7/rd_data[238]       38.3     17.0
+    rst_n      in      585.4 u_bank5/rst_n              66.0 u_bank4/rst_n             445.8     44.7
+    scan_in    in      163.6 u_bank5/scan_in[0]         17.1 u_bank4/scan_in[2]         57.9     -9.3
+    scan_out   out     547.4 u_bank6/scan_out[3]        30.1 u_bank4/scan_out[1]       400.1    -27.9
+    worst setup 52.1 ps (SS), worst hold 9.7 ps (FF)
+
+Every setup spare is at least 0, as the script requires. The three negative hold spares are printed and not
+judged; flat hold passes on the partition's own margin (README, weaknesses).
+
+Not run in S4: the protocol models (``make model``) and CI's early sign-off, which are not part of
+``make signoff``; CI runs the latter on every landing.
