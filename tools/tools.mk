@@ -11,6 +11,9 @@ PNR := laypnr -exit
 EQCHECK := eqcheck
 EQUIVALENCE := bash tools/eqcheck/run.sh
 
+# Proof of the surviving reset synchronizer mutant
+MUTANT_PROOF := bash tools/eqcheck/mutant_proof.sh
+
 # Simulation
 SIM := poppy
 
