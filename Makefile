@@ -7,7 +7,7 @@ SIGNOFF := signoff
 SIGNOFF_CORES := 8
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: all ci model bench mutants coverage early signoff signoff-levels own-checks clean
+.PHONY: all ci model bench mutants mutant-proof coverage early signoff signoff-levels own-checks clean
 
 all: ci
 
@@ -25,6 +25,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/kvs_bank.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank-mutants
 	$(SIGNOFF) run signoff/kvs.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-mutants
+
+# Proof that the surviving top mutant changes no output, beside a mutated copy that must be refused
+mutant-proof:
+	env LIB_FILES="$(SLOW_LIBS)" THREADS=$(THREADS) $(MUTANT_PROOF)
 
 # Line and branch coverage at both levels
 coverage:

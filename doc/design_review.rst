@@ -4,7 +4,8 @@ Sohar-KVS design review
 
 The plan was reviewed against the requirements before any design work, and the findings below were fixed in
 *Sohar-KVS plan* and *Sohar-KVS interface*. Rows DR-1 to DR-12 come from the review of the plan, and rows R2-1 to
-R2-5 from a second review of the interface. No requirement was eased. In the last column a name such as
+R2-5 from a second review of the interface. Row MT-1 works through the one top mutant that the mutant analysis
+cannot catch, in the reset synchronizer's bypass cells. No requirement was eased. In the last column a name such as
 ``errors`` is a run of the top-level testbench (``+test=errors``), B1 and B2 are layout runs of the partition, and
 the two Murphi models are the message model and the pipeline model. *Sohar-KVS plan*, section Verification,
 lists what each testbench run drives.
@@ -153,3 +154,14 @@ lists what each testbench run drives.
        seen the request low. Each reset lasts at least 50 ns, long enough for both synchronizers.
      - ``reset_sweep`` (a core or APB reset edge at each core cycle of a crossing access), ``apb``,
        ``resets``
+   * - MT-1
+     - ``test_mode`` is tied to 0 at the input of the bypass inverter ``u_test_mode_invert`` in ``kvs_reset_sync``.
+       The AO22 then gives ``test_mode & rst_in_n | stage2``, no testbench run can tell it from the design, and the
+       top's mutant analysis counts it as the one survivor of 30 drawn mutants (release run S4).
+     - none
+     - None, because the mutation changes no output. In test mode the bypass passes ``rst_in_n``, and the extra
+       term ``stage2`` can be 1 only while ``rst_in_n`` is 1, because ``rst_in_n`` low clears ``stage2`` at once.
+       In the functional mode the inverter's output is 1 anyway. The design is left as it is, and the mutant stays
+       counted as a survivor.
+     - ``make mutant-proof``, which proves the module equal to the mutated copy from any start state with the
+       asynchronous clear of both stages, and must see a copy with the AO22's ``B2`` tied to 1 refused
