@@ -489,7 +489,8 @@ foreach row $pin_rows {
       dict set groups $group ${key}_at [expr {$bank eq "-" ? $port : "$bank/$port"}]
     }
   }
-  if {![dict exists $alone $port]} continue
+  if {![dict size $alone]} continue
+  if {![dict exists $alone $port]} { stop "$bank/$port has no times in $::env(FLAT_ALONE_PINS)" }
   foreach key {setup hold} own [dict get $alone $port] value [list $setup $hold] {
     if {$value eq "-" || $own eq "-"} continue
     dict set groups $group alone_$key [smaller [lookup $groups $group alone_$key {}] $own]
@@ -547,20 +548,30 @@ if {$top ne "kvs"} {
 }
 if {$worst_setup < 0 || $worst_hold < 0} { stop "negative slack: setup [ps $worst_setup] ps, hold [ps $worst_hold] ps" }
 
-# Hold the spine to its side of the revised budgets at the slow corner
+# Hold the spine to its side of the revised budgets
 # A group with negative spare time meets flat timing only on the partition's own slack, which a change inside
-# the partition may take. The hold spares are printed and not judged here.
+# the partition may take. Setup spares are judged at the slow corner alone, and hold spares at every corner run,
+# because a hold spare can be worse at the slow corner than at the fast one.
+if {![dict size $alone]} { stop "no pin times of kvs_bank alone, so the spare times cannot be judged" }
+set spare_checks [list hold "the spine gives less than the least outside delay of the partition's budgets"]
 if {$corner eq "SS"} {
-  if {![dict size $alone]} { stop "no pin times of kvs_bank alone, so the spare times cannot be judged" }
+  set spare_checks [linsert $spare_checks 0 setup "the spine takes more than its share of the period"]
+}
+set faults {}
+foreach {check fault} $spare_checks {
   set over {}
   foreach group $group_names {
-    set spare [lookup $groups $group spare_setup {}]
-    if {$spare eq ""} { stop "port group $group has no spare setup time" }
+    set spare [lookup $groups $group spare_$check {}]
+    if {$spare eq ""} { stop "port group $group has no spare $check time" }
     if {$spare < 0} { lappend over "$group [ps $spare] ps" }
   }
-  if {[llength $over]} { stop "the spine takes more than its share of the period: [join $over {, }]" }
-  note "spare setup time of every port group is at least 0"
+  if {[llength $over]} {
+    lappend faults "negative spare $check time, $fault: [join $over {, }]"
+  } else {
+    note "spare $check time of every port group is at least 0"
+  }
 }
+if {[llength $faults]} { stop [join $faults {; }] }
 note "result PASS"
 write_summary
 exit 0
