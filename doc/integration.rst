@@ -471,32 +471,6 @@ is 5% early and late.
 The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B8 in T17, the
 worst path from or to a top port has +53.4 ps of setup at SS and +18.4 ps of hold at FF in the ``func`` mode.
 
-The top's Liberty views leave out two margins that its own timing holds: the 28 ps setup uncertainty on every
-setup arc and the 5% late derate on every clock-to-output arc. You must therefore apply your own uncertainty and
-derate to the block's arcs when you time it by these views. ``make liberty-compare`` times each view against the
-routed timing of T17 with both margins, and the view is early by these amounts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 34 22
-
-   * - Corner
-     - Setup arcs, every input group
-     - Clock-to-output, least and most over the output groups
-     - Clock-to-output, ``rdat_*``
-   * - SS
-     - 27.8 to 28.0 ps
-     - 21.5 ps (``irq``) to 63.9 ps (``scan_out[5]``)
-     - 48.8 ps
-   * - TT
-     - 27.9 to 28.0 ps
-     - 14.5 ps (``irq``) to 46.5 ps (``scan_out[5]``)
-     - 39.1 ps
-   * - FF
-     - 27.9 to 28.0 ps
-     - 10.7 ps (``irq``) to 37.9 ps (``scan_out[5]``)
-     - 33.0 ps
-
 The partition's constraints give the outside a share of the period, counted from the mean clock arrival at its
 pin registers: 65% for most pins, 72% for the write row and data and 79% for the read data. These are the shares
 of the one budget revision (*Sohar-KVS plan*, section Budget revision), and the ``shift`` mode gives the same
@@ -529,6 +503,98 @@ least spare that the spine leaves at SS is +44.7 ps on ``wc_*``, +28.0 ps on ``r
    * - ``rst_n``, ``scan_in``, ``scan_out``
      - 65% (613 ps)
      - 0
+
+
+Liberty views
+=============
+
+The Liberty views of both levels are written from the routed layout in the ``func`` mode, one corner a session,
+from the ``views`` constraints and the extracted wires of that corner. They leave out three margins that the
+routed timing of each level holds: the 28 ps setup uncertainty, the 8 ps hold uncertainty and the 5% OCV derate of
+the clock-to-output paths. ``make liberty-compare`` times each level's routed layout the way its views were
+written and compares every setup, hold and clock-to-output arc of every port at SS, TT and FF. It writes
+``build/kvs/reports/liberty_compare.txt`` and ``build/kvs_bank/reports/liberty_compare.txt``, and it fails on a
+missing file, port, arc or table. The figures below come from the layouts of release run S4, which are partition
+run B8 and top run T17.
+
+Each figure is the view's value less the routed value, over every port of the level. The ports at both ends of
+each range are named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 14 10 29 29
+
+   * - Level
+     - Corner
+     - Setup arcs
+     - Hold arcs
+     - Latest clock-to-output
+     - Least clock-to-output
+   * - ``kvs``
+     - SS
+     - -28.0 to -27.8 ps
+     - -8.0 ps
+     - -63.9 ps (``scan_out[5]``) to -14.2 ps (``prdata[28]``)
+     - +10.4 ps (``prdata[30]``) to +51.6 ps (``scan_out[15]``)
+   * - ``kvs``
+     - TT
+     - -28.0 to -27.9 ps
+     - -8.0 ps
+     - -46.5 ps (``scan_out[5]``) to -9.8 ps (``prdata[28]``)
+     - +7.5 ps (``prdata[30]``) to +39.3 ps (``scan_out[15]``)
+   * - ``kvs``
+     - FF
+     - -28.0 to -27.9 ps
+     - -8.0 ps
+     - -37.9 ps (``scan_out[5]``) to -7.4 ps (``prdata[28]``)
+     - +5.8 ps (``prdata[30]``) to +32.0 ps (``scan_out[15]``)
+   * - ``kvs_bank``
+     - SS
+     - -28.0 ps
+     - -8.0 ps
+     - -38.4 ps (``scan_out[3]``) to -13.0 ps (``rd_data[367]``)
+     - -2.9 ps (``scan_out[3]``) to +13.9 ps (``wc_credit[1]``)
+   * - ``kvs_bank``
+     - TT
+     - -28.0 ps
+     - -8.0 ps
+     - -26.6 ps (``scan_out[3]``) to -9.1 ps (``rd_data[367]``)
+     - -2.7 ps (``scan_out[3]``) to +9.7 ps (``wc_credit[1]``)
+   * - ``kvs_bank``
+     - FF
+     - -28.0 ps
+     - -8.0 ps
+     - -20.7 ps (``scan_out[3]``) to -7.1 ps (``rd_data[367]``)
+     - -2.6 ps (``scan_out[3]``) to +7.5 ps (``wc_credit[1]``)
+
+A negative setup or hold figure means that the view asks for less than the layout needs. A negative latest
+clock-to-output means that the view's data arrives earlier than the layout's, and a positive least clock-to-output
+means that it leaves later. Every figure in the table except the negative least clock-to-output of the partition's
+``scan_out`` therefore makes your check optimistic.
+
+On the hold side, every hold arc of both levels is early by exactly the 8 ps hold uncertainty at every corner.
+Every least clock-to-output arc lacks the 5% early derate, so the view's earliest output is late by up to 32.0 ps
+at FF at the top (``scan_out[15]``, and 23.5 ps on ``rdat_*``) and up to 7.5 ps in the partition
+(``wc_credit[1]``). A hold check that you make through these views is optimistic by those amounts, and you must add
+the margins below. The early derate of 0.95 covers the least clock-to-output of every port of both levels at every
+corner of S4. The late derate of 1.05 alone does not cover the latest clock-to-output, because up to 9.9 ps
+(``rdat_data[158]`` at SS) at the top and 23.6 ps (``scan_out[3]`` at SS) in the partition remain after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check through the views
+     - Margin to add
+   * - Hold at the block's inputs
+     - A hold uncertainty of at least 8 ps on the block's clock, at every corner
+   * - Hold at the registers that capture the block's outputs
+     - An early derate of 0.95 on the block's clock-to-output arcs, or at least the largest least clock-to-output
+       figure of the table at each corner (32.0 ps at FF for ``kvs``)
+   * - Setup at the block's inputs
+     - A setup uncertainty of at least 28 ps on the block's clock
+   * - Setup at the registers that capture the block's outputs
+     - At least the largest latest clock-to-output figure of the table at each corner (63.9 ps at SS for ``kvs``)
 
 
 Scan

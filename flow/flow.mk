@@ -452,18 +452,40 @@ test-check-abstract: $(BANK)/views/kvs_bank.lef
 	python3 tests/cases/abstract_pin_south.py --lef $(BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl \
 	  --out $(BANK)/tests
 
-# Top timing model against the routed port timing, one corner a session
-liberty-compare: $(TOP_VIEWS)/kvs.lef
+# Top timing models against the routed port timing, one corner a session, after the partition's
+liberty-compare: $(TOP_VIEWS)/kvs.lef bank-liberty-compare
 	@for corner in $(CORNERS); do \
 	  echo "port timing: kvs at $$corner"; \
-	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(PARTITION_VIEWS)/kvs_bank_$$corner.lib \
-	    VIEWS_SDC=$(TOP_VIEWS)/kvs.views.sdc PORT_TIMING=$(TOP_REPORTS)/port_timing_$$corner.tsv \
+	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(PARTITION_VIEWS)/kvs_bank_$$corner.lib DESIGN=kvs \
+	    VIEWS_SDC=$(TOP_VIEWS)/kvs.views.sdc VIEWS_SPEF=$(TOP)/final_$${corner}_func.spef \
+	    PORT_TIMING=$(TOP_REPORTS)/port_timing_$$corner.tsv \
 	    $(PNR) scripts/liberty_compare.tcl > $(TOP_LOGS)/port_timing_$$corner.log 2>&1 \
 	    || { tail -40 $(TOP_LOGS)/port_timing_$$corner.log; echo "FAIL: see $(TOP_LOGS)/port_timing_$$corner.log"; exit 1; }; \
 	  grep -h "^port timing:" $(TOP_LOGS)/port_timing_$$corner.log; \
 	done
-	python3 scripts/liberty_compare.py --views $(TOP_VIEWS) --routed $(TOP_REPORTS) --sdc $(TOP_SDC) \
-	  --corners $(CORNERS) --out $(TOP_REPORTS)/liberty_compare.txt
+	python3 scripts/liberty_compare.py --design kvs --views $(TOP_VIEWS) --lef $(TOP_VIEWS)/kvs.lef \
+	  --routed $(TOP_REPORTS) --sdc $(TOP_SDC) --corners $(CORNERS) --out $(TOP_REPORTS)/liberty_compare.txt
+
+# Partition timing models against its own routed port timing, on the wires that its views were timed on
+bank-liberty-compare: $(BANK)/views/kvs_bank.lef
+	@for corner in $(CORNERS); do \
+	  echo "port timing: kvs_bank at $$corner"; \
+	  env $(BANK_ENV) CORNER=$$corner DESIGN=kvs_bank VIEWS_SDC=$(BANK)/views/kvs_bank.views.sdc \
+	    VIEWS_SPEF=$(BANK)/views/kvs_bank_$$corner.spef PORT_TIMING=$(BANK_REPORTS)/port_timing_$$corner.tsv \
+	    $(PNR) scripts/liberty_compare.tcl > $(BANK_LOGS)/port_timing_$$corner.log 2>&1 \
+	    || { tail -40 $(BANK_LOGS)/port_timing_$$corner.log; echo "FAIL: see $(BANK_LOGS)/port_timing_$$corner.log"; exit 1; }; \
+	  grep -h "^port timing:" $(BANK_LOGS)/port_timing_$$corner.log; \
+	done
+	python3 scripts/liberty_compare.py --design kvs_bank --views $(BANK)/views --lef $(BANK)/views/kvs_bank.lef \
+	  --routed $(BANK_REPORTS) --sdc $(BANK_SDC) --corners $(CORNERS) --out $(BANK_REPORTS)/liberty_compare.txt
+
+# The comparison must refuse a fast partition view without a hold table, a hold arc or a least clock-to-output
+# arc, and routed port timing with a line cut short
+test-liberty-compare: bank-liberty-compare
+	python3 tests/cases/liberty_compare_hold.py --views $(BANK)/views --routed $(BANK_REPORTS) \
+	  --lef $(BANK)/views/kvs_bank.lef --sdc $(BANK_SDC) --corner FF --out $(BANK)/tests
+
+.PHONY: bank-liberty-compare test-liberty-compare
 
 # Flat timing per instance on the flow's own netlists and extracted wires
 # The timing script takes one top and one partition parasitics file a call, so each corner is a call of its own.
