@@ -27,7 +27,8 @@ puts "cts: [llength [get_cells -filter "ref_name =~ ICG*_ASAP7_75t_L" *]] clock 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # Read the constraints again behind the tree
-# Port budgets now count from the mean clock arrival at the registers.
+# Port budgets now count from the mean clock arrival at the registers, as the wires estimated just before give it.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -17,9 +17,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final_$corner.spef
 puts "final: wrote $build_dir/final_$corner.spef"
 
-# Read the constraints behind the tree, then the wires again
-# The port budgets take their reference register from the extracted tree, and a load set by the
-# constraints is timed rightly only once the wires are read after it.
+# Read the wires, the constraints behind the tree, then the wires again
+# The port budgets take their reference register from the arrivals when the constraints are read, which the
+# extraction above does not give until its file is read. A load set by the constraints is timed rightly only
+# once the wires are read after it.
+read_spef $build_dir/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

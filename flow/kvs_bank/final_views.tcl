@@ -18,7 +18,10 @@ read_sdc $views_sdc
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${design}_$corner.spef
 
-# Time the tree as built
+# Time the tree as built, on the extracted wires
+# The wires are read before the constraints, whose port budgets take their reference register from the arrivals
+# then, and again after them for the loads that they set.
+read_spef $views_dir/${design}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]

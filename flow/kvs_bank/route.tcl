@@ -7,11 +7,16 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Restart from the clock tree
+# The constraints are read a second time behind the tree once the wires are estimated, because the port budgets
+# take their reference register from the arrivals at that moment.
 read_db $build_dir/cts.odb
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/common/parasitics.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_DIR)/common/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Route globally below the top's layers
