@@ -63,11 +63,16 @@ proc trunk_leg {name load load_x driver_x y} {
 }
 
 # Build the trunk from the taps back to the pin
-# The trunk stays on the spine's mid-line at the height of the clock pin. Each column tap drives its
+# The trunk stays on the spine's mid-line, in the middle of the row of the clock pin. Each column tap drives its
 # partitions and spine loads, two taps meet at a branch buffer, both branches at the middle buffer, and
 # the middle is carried back to the pin. Every leg is repeated at the trunk step.
+# The clock pin lies on a row boundary, where the grid's M6 via pads stand every strap. A trunk at that height
+# stepped between M6 tracks around each pad once routed, and its legs came out up to 64 ps slower than the tree
+# was built for. Half a row higher, it has a free M6 track.
 set port_box [$clock_port getBBox]
-set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2 / $row_height * $row_height + $row_height / 2}]
+puts [format "cts: trunk at y %.3f um" [expr {$trunk_y / double($dbu)}]]
 set taps {}
 set spine_roots {}
 set column_partition_pins {}
@@ -139,83 +144,16 @@ set tree_nets [lmap root $spine_roots { get_full_name [get_nets -of_objects [get
 lappend tree_nets pclk
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets
 
-# Balance each column's spine tree against its partitions
-# A partition's registers are reached after the insertion delay that its view gives. Where that ends
-# before the mean late arrival at the column's spine registers, buffers before the partition pins delay
-# them; where it ends after, buffers before the column's spine root delay the spine tree. Either side
-# is delayed until the two lie within half a buffer's delay.
+# Balance the columns on the placement's wire estimate
 source $::env(FLOW_DIR)/kvs/clock_report.tcl
+source $::env(FLOW_DIR)/kvs/column_balance.tcl
 set insertion_table [view_insertion_table $::env(PARTITION_VIEWS)/${partition_cell}_SS.lib]
 set_propagated_clock [all_clocks]
-set column_registers {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set nearest [lsort -integer -index 1 [lmap centre $column_x { list $centre [expr {abs($x - $centre)}] }]]
-  dict lappend column_registers [lindex $nearest 0 0] $pin
-}
-proc spine_mean {x} {
-  global column_registers
-  estimate_parasitics -placement
-  set arrivals [lmap pin [dict get $column_registers $x] { get_property $pin arrival_max_rise }]
-  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-}
-proc column_gap {x partition_pins} {
-  global insertion_table
-  set spine [spine_mean $x]
-  set inner [lmap pin [get_pins $partition_pins] {
-    expr {[get_property $pin arrival_max_rise] + [table_at $insertion_table [get_property $pin slew_max]]}
-  }]
-  expr {[tcl::mathop::+ {*}$inner] / [llength $inner] - $spine}
-}
-set delay_buffer [lindex $clock_buffers 0]
-set index 0
-foreach x $column_x root $spine_roots partition_pins $column_partition_pins {
-  set location [list [expr {$x / double($dbu)}] [expr {$trunk_y / double($dbu)}]]
-  set gap [column_gap $x $partition_pins]
-  set buffer_delay 25.0
-  set added 0
-  while {abs($gap) > $buffer_delay / 2 && $added < $clock_balance_buffers} {
-    if {$gap > 0} {
-      set loads [get_pins $root/A]
-    } else {
-      set loads [get_pins $partition_pins]
-    }
-    insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $location \
-      -buffer_name clk_delay_${index}_$added -net_name clk_delay_${index}_${added}_net
-    incr added
-    set next [column_gap $x $partition_pins]
-    set buffer_delay [expr {abs($gap - $next)}]
-    set gap $next
-  }
-  puts [format "cts: column %d balanced by %d buffers, partitions %+.1f ps from its spine registers" $index $added $gap]
-  incr index
-}
-
-# Balance the columns against each other
-# A column's spine tree grows with its registers, so the columns reach them at different times, and the paths
-# between columns take that as skew. Buffers before the taps of the earlier columns delay them to the latest.
-set means [lmap x $column_x { spine_mean $x }]
-set latest [tcl::mathfunc::max {*}$means]
-set index 0
-foreach x $column_x tap $taps mean $means {
-  set location [list [expr {$x / double($dbu)}] [expr {$trunk_y / double($dbu)}]]
-  set gap [expr {$latest - $mean}]
-  set buffer_delay 25.0
-  set added 0
-  while {$gap > $buffer_delay / 2 && $added < $clock_balance_buffers} {
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $tap/A] -location $location \
-      -buffer_name clk_column_${index}_$added -net_name clk_column_${index}_${added}_net
-    incr added
-    set next [expr {$latest - [spine_mean $x]}]
-    set buffer_delay [expr {abs($gap - $next)}]
-    set gap $next
-  }
-  puts [format "cts: column %d delayed by %d buffers, %+.1f ps from the latest column" $index $added [expr {-$gap}]]
-  incr index
-}
+set column_registers [column_registers $column_x]
+set balance_estimate {estimate_parasitics -placement}
+set balance_edit_begin {}
+set balance_edit_end {}
+balance_columns cts clk $column_x $taps $spine_roots $column_partition_pins
 
 # Keep the trunk and the balance as built
 set_dont_touch [get_cells {clk_root* clk_middle* clk_branch_* clk_tap_* clk_spine_* clk_delay_* clk_column_*}]

@@ -26,10 +26,52 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 puts "route: global route of $signal_layers ended without overflow"
 
-# Report timing on the global routes
-# At the top the estimate from global routes reads the long spine nets far slower than extraction does
-# (WNS -146 ps against -23 ps after routing), so the repair waits for the routed wires.
+# Balance the clock columns again on the global routes
+# The tree balanced the columns on wires estimated from the placement, which take each trunk leg and spine tree
+# as straight wires. The global routes bend round the grid's vias and the buses, and the routed clock follows
+# them to within a few ps, so the balance of the tree stage is repeated on them.
+source $::env(FLOW_DIR)/kvs/clock_report.tcl
+source $::env(FLOW_DIR)/kvs/column_balance.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_x {}
+set column_partition_pins {}
+foreach inst [get_cells -filter "ref_name == $partition_cell" *] {
+  set box [[[$block findInst [get_full_name $inst]] findITerm clk] getBBox]
+  set x [expr {round(([$box xMin] + [$box xMax]) / 2.0)}]
+  lappend column_x $x
+  dict lappend column_partition_pins $x [get_full_name $inst]/clk
+}
+set column_x [lsort -integer -unique $column_x]
+proc nearest_cell {pattern x} {
+  set block [ord::get_db_block]
+  set places {}
+  foreach inst [get_cells $pattern] {
+    if {[string match *_leg_* [get_full_name $inst]]} continue
+    set box [[$block findInst [get_full_name $inst]] getBBox]
+    lappend places [list [get_full_name $inst] [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]]
+  }
+  lindex [lsort -real -index 1 $places] 0 0
+}
+set taps [lmap x $column_x { nearest_cell clk_tap_* $x }]
+set spine_roots [lmap x $column_x { nearest_cell clk_spine_* $x }]
+set trunk_y [lindex [[$block findInst [lindex $taps 0]] getLocation] 1]
+set insertion_table [view_insertion_table $::env(PARTITION_VIEWS)/${partition_cell}_SS.lib]
+set column_registers [column_registers $column_x]
+set balance_estimate {estimate_parasitics -global_routing}
+set balance_edit_begin {global_route -start_incremental}
+set balance_edit_end {apply {{} { detailed_placement; global_route -end_incremental }}}
+balance_columns route clk_route $column_x $taps $spine_roots [lmap x $column_x { dict get $column_partition_pins $x }]
+
+# Read the constraints again behind the balanced tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Report timing on the global routes
+# The repair waits for the routed wires. With the trunk on the rail line, this estimate read -69.8 ps at SS
+# against +45.7 ps after the tree, most of it the columns' skew on the bent trunk, which detailed routing kept.
 source $::env(FLOW_DIR)/common/reports.tcl
 stage_reports grt
 foreach corner [dict keys $timing_corners] {
