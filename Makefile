@@ -41,7 +41,7 @@ early: $(BANK)/place.odb $(TOP)/synth.v
 	$(SIGNOFF) run signoff/kvs.toml --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-early
 
 # Everything CI runs on a landing
-ci: bench mutants coverage ci-place early
+ci: bench mutants coverage ci-place early mutant-proof
 
 # Every level from a clean checkout to GDS, then the sign-off of each level and the project's own checks
 # The partition's whole run goes to its default folder, where the top's levels check reads it.

@@ -258,10 +258,11 @@ $(PARTITION_SLOW_LIB): $(PARTITION_LEF)
 	@test -f $@ || { echo "FAIL: $@ is missing"; exit 1; }
 
 # Slack of each partition port at its own budgets, timed by the same script and timer as flat timing
-$(PARTITION_PORT_SLACK): $(PARTITION_LEF) $(BANK)/final.v $(BANK_SDC) scripts/flat_timing.tcl
-	@echo "alone: kvs_bank at its budgets, func at SS"
-	$(call logged,$(PARTITION_ALONE)/alone.log,env FLAT_TOP=kvs_bank FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(PARTITION_ALONE) \
-	  FLAT_TOP_NETLIST=$(BANK)/final.v FLAT_TOP_SPEF=$(PARTITION_VIEWS)/kvs_bank_SS.spef FLAT_SDC=$(BANK_SDC) \
+# The slow corner gives the setup slacks of the budget view, and both corners the hold slacks of the hold views.
+$(PARTITION_ALONE)/pins_kvs_bank_func_%.tsv: $(PARTITION_LEF) $(BANK)/final.v $(BANK_SDC) scripts/flat_timing.tcl
+	@echo "alone: kvs_bank at its budgets, func at $*"
+	$(call logged,$(PARTITION_ALONE)/alone_$*.log,env FLAT_TOP=kvs_bank FLAT_MODE=func FLAT_CORNER=$* FLAT_OUT=$(PARTITION_ALONE) \
+	  FLAT_TOP_NETLIST=$(BANK)/final.v FLAT_TOP_SPEF=$(PARTITION_VIEWS)/kvs_bank_$*.spef FLAT_SDC=$(BANK_SDC) \
 	  FLAT_THREADS=$(THREADS) FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM sta -no_splash -exit scripts/flat_timing.tcl)
 
 # Budget view of the partition for the top's synthesis, placement and setup repair
@@ -270,6 +271,16 @@ $(PARTITION_PORT_SLACK): $(PARTITION_LEF) $(BANK)/final.v $(BANK_SDC) scripts/fl
 # partition's real views.
 $(PARTITION_BUDGET_LIB): $(PARTITION_SLOW_LIB) $(PARTITION_PORT_SLACK) scripts/budget_view.py
 	python3 scripts/budget_view.py --lib $(PARTITION_SLOW_LIB) --slack $(PARTITION_PORT_SLACK) --out $@
+
+# Hold budget views of the partition for the top's hold repair, at the slow and fast corners
+# Each hold time grows, and each least clock-to-output time shrinks, by the pin's hold slack at the partition's own
+# budgets, so that hold repair gives every partition pin at least the least outside delay of its budget.
+PARTITION_HOLD_LIBS := $(PARTITION_VIEWS)/kvs_bank_SS_hold_budget.lib $(PARTITION_VIEWS)/kvs_bank_FF_hold_budget.lib
+.SECONDARY: $(PARTITION_ALONE)/pins_kvs_bank_func_SS.tsv $(PARTITION_ALONE)/pins_kvs_bank_func_FF.tsv
+$(PARTITION_VIEWS)/kvs_bank_%_hold_budget.lib: $(PARTITION_LEF) $(PARTITION_ALONE)/pins_kvs_bank_func_%.tsv \
+  scripts/budget_view.py
+	python3 scripts/budget_view.py --check hold --lib $(PARTITION_VIEWS)/kvs_bank_$*.lib \
+	  --slack $(PARTITION_ALONE)/pins_kvs_bank_func_$*.tsv --out $@
 
 .PHONY: top-synth top-floorplan top-place top-picture top-routed-picture
 
@@ -338,9 +349,10 @@ PARTITION_CORNER_LIBS := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/kvs_bank
 TOP_LATE_ENV = $(TOP_ENV) THREADS=8 PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_BUDGET_LIB=$(PARTITION_BUDGET_LIB) \
   SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
 TOP_LATE_COMMON := $(PNR_HOOKS) flow/kvs/settings.tcl flow/kvs/corners.tcl flow/common/parasitics.tcl \
-  flow/common/reports.tcl flow/common/layout_checks.tcl $(PARTITION_LEF) $(PARTITION_CORNER_LIBS) $(PARTITION_BUDGET_LIB)
+  flow/common/reports.tcl flow/common/layout_checks.tcl $(PARTITION_LEF) $(PARTITION_CORNER_LIBS) $(PARTITION_BUDGET_LIB) \
+  $(PARTITION_HOLD_LIBS)
 TOP_CTS_INPUTS := $(TOP)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LATE_COMMON) flow/kvs/clock_report.tcl \
-  flow/kvs/scan_enable_report.tcl flow/kvs/cts.tcl flow/kvs/cts_shift.tcl
+  flow/kvs/scan_enable_report.tcl flow/kvs/column_balance.tcl flow/kvs/cts.tcl flow/kvs/cts_shift.tcl
 $(TOP_STAMPS)/cts.hash: $(TOP_CTS_INPUTS) FORCE
 	$(call content_stamp,$(TOP_CTS_INPUTS),$(TOP_LATE_ENV))
 
@@ -354,7 +366,8 @@ $(TOP)/cts.odb: $(TOP_STAMPS)/cts.hash
 top-cts: $(TOP)/cts.odb
 
 # Global routing up to M7, detailed routing, repair on the extracted wires and fill
-TOP_ROUTE_INPUTS := $(TOP)/cts.odb $(TOP_SDC) $(TOP_LATE_COMMON) flow/kvs/route.tcl
+TOP_ROUTE_INPUTS := $(TOP)/cts.odb $(TOP_SDC) $(TOP_LATE_COMMON) flow/kvs/clock_report.tcl flow/kvs/column_balance.tcl \
+  flow/kvs/route.tcl
 $(TOP_STAMPS)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_LATE_ENV))
 
@@ -516,7 +529,7 @@ $(HANDOFF_FLAT)/flat.done: $(HANDOFF_FLAT)/stamps/flat.hash
 
 # Every handed-over view of both levels, the checks and the manifest
 handoff: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(BANK_REPORTS)/final.summary $(TOP)/final.gds \
-  $(TOP_REPORTS)/final.summary $(TOP_VIEWS)/kvs.lef check-abstract test-check-abstract liberty-compare \
+  $(TOP_REPORTS)/final.summary $(TOP_VIEWS)/kvs.lef check-abstract test-check-abstract liberty-compare test-liberty-compare \
   $(HANDOFF_FLAT)/flat.done
 	python3 scripts/handoff.py --out $(HANDOFF) --bank $(BANK) --top $(TOP) --flat $(HANDOFF_FLAT) \
 	  --corners $(CORNERS) --flat-runs $(HANDOFF_FLAT_RUNS) --run "$(HANDOFF_RUN)"

@@ -11,21 +11,22 @@ def fail(message):
     sys.exit(1)
 
 
-def read_slacks(path):
+def read_slacks(path, check):
     # Read the pin table of the partition timed alone; ports without a timed path show '-'
     slacks = {}
+    column = 4 if check == "setup" else 5
     with open(path) as handle:
         header = handle.readline().split()
-        if header[:5] != ["instance", "port", "group", "direction", "setup_slack"]:
-            fail(f"{path} does not start with the columns instance, port, group, direction and setup_slack")
+        if header[:6] != ["instance", "port", "group", "direction", "setup_slack", "hold_slack"]:
+            fail(f"{path} does not start with the columns instance, port, group, direction, setup_slack and hold_slack")
         for number, line in enumerate(handle, 2):
             fields = line.split()
             if len(fields) != len(header):
                 fail(f"{path} line {number} cannot be read: {line.rstrip()}")
-            if fields[4] == "-":
+            if fields[column] == "-":
                 continue
             try:
-                slacks[fields[1]] = float(fields[4])
+                slacks[fields[1]] = float(fields[column])
             except ValueError:
                 fail(f"{path} line {number} has no slack: {line.rstrip()}")
     if not slacks:
@@ -54,14 +55,17 @@ def block_end(text, start):
     fail("a block of the Liberty file is not closed")
 
 
-def budget_timing(timing, direction, offset):
-    # Move the setup constraint of an input, or the clock-to-output delay of an output, by the pin's slack
+def budget_timing(timing, direction, check, offset):
+    # Move the setup or hold constraint of an input, or the clock-to-output delay of an output, by the pin's slack
+    # An output's delay grows by its setup slack in the latest view and shrinks by its hold slack in the earliest.
     kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", timing)
     if not kind:
         return timing, 0
-    wanted = {"input": ("setup_rising",), "output": ("rising_edge",)}[direction]
+    wanted = {"input": (check + "_rising",), "output": ("rising_edge",)}[direction]
     if kind.group(1) not in wanted:
         return timing, 0
+    if direction == "output" and check == "hold":
+        offset = -offset
     tables = ("rise_constraint", "fall_constraint") if direction == "input" else ("cell_rise", "cell_fall")
     count = 0
     position = 0
@@ -78,12 +82,14 @@ def budget_timing(timing, direction, offset):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lib", required=True, help="the partition's slow timing view")
-    parser.add_argument("--slack", required=True, help="worst setup slack of each port at the partition's budgets")
+    parser.add_argument("--lib", required=True, help="the partition's timing view of one corner")
+    parser.add_argument("--slack", required=True, help="worst slack of each port at the partition's budgets")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup",
+                        help="setup: the latest view, for setup repair; hold: the earliest view, for hold repair")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    slacks = read_slacks(arguments.slack)
+    slacks = read_slacks(arguments.slack, arguments.check)
     with open(arguments.lib) as handle:
         text = handle.read()
     print(f"budget view: {len(slacks)} port slacks from {arguments.slack}")
@@ -107,7 +113,8 @@ def main():
                 if timing.start() < inner:
                     continue
                 timing_end = block_end(pin, timing.start())
-                block, count = budget_timing(pin[timing.start():timing_end], direction.group(1), slacks[name])
+                block, count = budget_timing(pin[timing.start():timing_end], direction.group(1), arguments.check,
+                                             slacks[name])
                 shifted += pin[inner:timing.start()] + block
                 inner = timing_end
                 tables += count
@@ -121,15 +128,18 @@ def main():
     # Every port with a slack must have had its tables moved
     missing = sorted(set(slacks) - set(moved))
     if missing:
-        fail(f"{len(missing)} ports have a slack but no setup or output table, first {missing[0]}")
-    output = re.sub(r"library\s*\(\s*(\w+)\s*\)", lambda match: f"library ({match.group(1)}_budget)", output, count=1)
-    header = ("/* Budget view of the partition, written by scripts/budget_view.py from the slow view and the port\n"
-              "   slacks at the partition's own budgets: setup and clock-to-output times take each pin's slack. */\n")
+        fail(f"{len(missing)} ports have a {arguments.check} slack but no {arguments.check} or output table, "
+             f"first {missing[0]}")
+    suffix = "budget" if arguments.check == "setup" else "hold_budget"
+    output = re.sub(r"library\s*\(\s*(\w+)\s*\)", lambda match: f"library ({match.group(1)}_{suffix})", output, count=1)
+    header = (f"/* Budget view of the partition for {arguments.check} timing, written by scripts/budget_view.py from\n"
+              f"   the view of one corner and the port slacks at the partition's own budgets: {arguments.check}\n"
+              f"   constraints and clock-to-output times take each pin's {arguments.check} slack. */\n")
     with open(arguments.out, "w") as handle:
         handle.write(header + output)
     worst = min(slacks, key=slacks.get)
-    print(f"budget view: moved {sum(moved.values())} tables of {len(moved)} pins, least slack {slacks[worst]:.1f} ps "
-          f"at {worst}")
+    print(f"budget view: moved {sum(moved.values())} {arguments.check} tables of {len(moved)} pins, least slack "
+          f"{slacks[worst]:.1f} ps at {worst}")
     print(f"budget view: wrote {arguments.out}")
 
 

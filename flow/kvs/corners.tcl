@@ -20,9 +20,11 @@ foreach flavour $vt_flavours {
 }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 
-# Read each corner's cell libraries and the partition's view of the same corner
+# Read each corner's cell libraries and the partition's views of the same corner
 # The partition's view carries its own clock insertion delay at that corner, which the tree balances. At the
-# slow corner the budget view stands in, so that setup repair holds the spine to its share of each path.
+# slow corner the budget view stands in for setup, so that setup repair holds the spine to its share of each
+# path, and at both corners the hold budget view stands in for hold, so that hold repair gives each partition
+# pin the least outside delay of its budget.
 set lib_dir $platform_dir/lib/NLDM
 set lib_date [dict create INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123]
 dict for {corner_name corner_tag} $timing_corners {
@@ -35,6 +37,7 @@ dict for {corner_name corner_tag} $timing_corners {
   }
   set view $::env(PARTITION_VIEWS)/${partition_cell}_$corner_tag.lib
   if {$corner_tag eq "SS"} { set view $::env(PARTITION_BUDGET_LIB) }
-  read_liberty -corner $corner_name $view
+  read_liberty -corner $corner_name -max $view
+  read_liberty -corner $corner_name -min $::env(PARTITION_VIEWS)/${partition_cell}_${corner_tag}_hold_budget.lib
 }
 puts "corners: [dict keys $timing_corners], flavours $vt_flavours, $threads threads"
