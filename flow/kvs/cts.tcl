@@ -68,7 +68,7 @@ proc trunk_leg {name load load_x driver_x y} {
 # the middle is carried back to the pin. Every leg is repeated at the trunk step.
 # The clock pin lies on a row boundary, where the grid's M6 via pads stand every strap. A trunk at that height
 # stepped between M6 tracks around each pad once routed, and its legs came out up to 64 ps slower than the tree
-# was built for. Half a row higher, it has a free M6 track.
+# was built for. In the middle of the row it runs between the pads.
 set port_box [$clock_port getBBox]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2 / $row_height * $row_height + $row_height / 2}]
