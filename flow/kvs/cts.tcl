@@ -66,7 +66,7 @@ proc trunk_leg {name load load_x driver_x y} {
 # The trunk stays on the spine's mid-line, in the middle of the row of the clock pin. Each column tap drives its
 # partitions and spine loads, two taps meet at a branch buffer, both branches at the middle buffer, and
 # the middle is carried back to the pin. Every leg is repeated at the trunk step.
-# The clock pin lies on a row boundary, where the grid's M6 via pads stand every strap. A trunk at that height
+# The clock pin may lie on a row boundary, where the grid's M6 via pads stand every strap. A trunk at that height
 # stepped between M6 tracks around each pad once routed, and its legs came out up to 64 ps slower than the tree
 # was built for. In the middle of the row it runs between the pads.
 set port_box [$clock_port getBBox]

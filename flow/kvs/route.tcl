@@ -101,9 +101,20 @@ set violations [router_violations $report_dir/route.drc.rpt]
 puts "route: $violations violations after detailed routing"
 if {$violations > 0} { error "route: the router left $violations violations, see $report_dir/route.drc.rpt" }
 
+# Read the constraints again on the extracted wires
+# The port budgets take their reference register from the arrivals when the constraints are read. Read on the
+# global routes, they left a port path of T25 (u_page_table to scan_out[13]) at +16.5 ps in this repair and
+# -3.0 ps in the final timing of one corner.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $build_dir/route.spef
+
 # Repair setup and hold on the extracted wires at both corners
 # Changed nets are routed again, so the router's violations are counted once more.
-set_propagated_clock [all_clocks]
 pnr_repair_routed_timing $platform_dir/rcx_patterns.rules $setup_margin $route_hold_margin \
   $report_dir/route.drc_repaired.rpt
 foreach corner [dict keys $timing_corners] {
