@@ -33,16 +33,6 @@ source $::env(FLOW_DIR)/kvs/scan_stitch.tcl
 # Buffer the ports, scan ports included
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
-# Buffer test_mode at its pin as well
-# buffer_ports leaves out inputs under case analysis, so the port's own driver reached the two reset synchronizers
-# across the band. In T24, with the core's synchronizer 139 um from the pin, its slew was 0.399 ns at SS against
-# the limit of 0.32 ns.
-set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set port_box [[[ord::get_db_block] findBTerm test_mode] getBBox]
-set port_location [list [expr {[$port_box xMax] / $microns + 1.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2 / $microns}]]
-insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net test_mode -location $port_location \
-  -buffer_name test_mode_buffer -net_name test_mode_buffered
-
 # Place the new cells among the others, then free the moved registers for legalization
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 foreach inst $centred { $inst setPlacementStatus PLACED }

@@ -19,6 +19,17 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Buffer test_mode at its pin
+# buffer_ports leaves out inputs under case analysis, so the port's own driver reached the two reset synchronizers
+# across the band. In T24, with the core's synchronizer 139 um from the pin, its slew was 0.399 ns at SS against
+# the limit of 0.32 ns. The buffer goes in here, after the tree, so that placement stays as it was.
+set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set port_box [[[ord::get_db_block] findBTerm test_mode] getBBox]
+set port_location [list [expr {[$port_box xMax] / $microns + 1.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2 / $microns}]]
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net test_mode -location $port_location \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+detailed_placement
+
 # Route globally up to M7
 # M1 carries the rails and the cells' pins, so signals start on M2; M8 and M9 carry power alone.
 set_routing_layers -signal $signal_layers -clock $clock_layers
