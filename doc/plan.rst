@@ -603,7 +603,10 @@ held to 60 ps at the typical corner and the tree is built to meet it at the slow
 tree runs from the north pin down the middle and reaches the macro clock pins near the north end of the macros.
 The ``pclk`` tree is local to the APB registers, the bridge's ``pclk`` side and the ``pclk`` chain at the west end.
 The four column trees differ in size, because most spine registers stand at the west end and the write registers
-in the middle, so buffers before the taps of the earlier columns delay them to the latest (from run T17).
+in the middle, so buffers before the taps of the earlier columns delay them to the latest (from run T17). The
+trunk runs in the middle of the row that holds the clock pin, clear of the grid's via pads on the row boundaries,
+and the route stage balances the columns again on the global routes, which foretell the routed clock within a few
+ps (from run T27, runs/clock_columns.rst).
 
 Measured at sign-off, SS: the partition's clock reaches its registers after 167.9 ps with 11.9 ps of skew (run
 B8), and the top's after 575.3 ps with 48.6 ps of skew among the spine's registers (run T12). The trunk is routed
@@ -699,7 +702,11 @@ The partition shares are those of the budget revision below. The first plan gave
 outside. The top's flow holds the spine to these shares: its synthesis, placement and setup repair time the
 partition by a budget view, the slow view with each pin's setup or clock-to-output time moved by the pin's slack
 at the partition's own budgets (from run T13). A slack at a partition pin of the top is then the spare time that
-flat timing reports for that pin.
+flat timing reports for that pin. The least outside delays of the partition's constraints (25 ps on the read
+command, 35 ps on the write beats, 0 on the reset, credits and scan pins, -10 ps on the read data) bind the spine
+in the same way: its hold repair at SS and FF times each partition by a hold budget view, whose hold and least
+clock-to-output times are moved by each pin's hold slack at those budgets (from run T27). Flat timing fails where
+a group's setup spare at SS or its hold spare at SS or FF is negative.
 
 Return path
 -----------

@@ -5,8 +5,8 @@ Runs
 This table lists every layout run of both levels that decided something. Timing is at SS with 5% OCV and 28 ps
 setup uncertainty. Placed figures use ideal clocks and estimated parasitics, routed figures extracted parasitics.
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
-runs. runs/signoff.csv holds the figures of the whole sign-off runs B8 and T17, written by their ``--record``
-option, which later runs and releases compare with. flat_timing.rst is the flat timing summary per instance of
+runs. runs/signoff.csv holds the figures of the whole sign-off runs B9 and T27, written by their ``--record``
+option, which later runs and releases compare with (B8 and T17 until release 1.0). flat_timing.rst is the flat timing summary per instance of
 the latest layouts of both levels, and release.rst records the release runs S2 to S4.
 
 .. list-table::
@@ -292,3 +292,114 @@ the latest layouts of both levels, and release.rst records the release runs S2 t
      - 0 beyond stock markers
      - as B8 and T17
      - release.rst
+   * - T18
+     - kvs on B8, placement of T17: trunk nets routed first
+     - routed (flow, trial)
+     - +23.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers
+     - as T17
+     - clock_columns.rst
+   * - T19
+     - kvs on B8, placement of T17: trunk on a rule of twice the width
+     - routed (flow, trial)
+     - -30.2
+     - not read
+     - +12.4 (FF)
+     - 0
+     - 0 router markers
+     - as T17
+     - clock_columns.rst
+   * - T20
+     - kvs on B8, placement of T17: trunk in the middle of the row
+     - routed (flow, trial)
+     - +31.5
+     - 0
+     - +28.5 (FF)
+     - 0
+     - 0 router markers
+     - as T17
+     - clock_columns.rst
+   * - T21
+     - T20 with the hold budget views and the column balance on the global routes
+     - routed (flow, trial, budget views)
+     - +23.4
+     - 0
+     - +28.1 (FF)
+     - 0
+     - 0 router markers
+     - as T17
+     - clock_columns.rst
+   * - T22
+     - T21 with the balance buffers sized
+     - routed (flow, trial, budget views)
+     - -24.2
+     - not read
+     - +28.3 (FF)
+     - 0
+     - 0 router markers
+     - as T17
+     - clock_columns.rst
+   * - T23
+     - T22 with repair on the global routes
+     - global route (trial, stopped)
+     - -31.2
+     - -123.8
+     - +10.1 (FF)
+     - 0
+     - not routed
+     - as T17
+     - clock_columns.rst
+   * - B9
+     - kvs_bank, wires read before the constraints behind the tree
+     - whole sign-off (PASS, --record)
+     - +29.4
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0 beyond stock markers
+     - 139.968 x 98.28 um, 1,660.4 um2 cells
+     - clock_columns.rst
+   * - T24
+     - kvs on B9, rebuilt from synthesis: trunk in the middle of the row, columns balanced on the global routes,
+       hold budget views
+     - routed (flow), flat timing (PASS), sign-off stopped after electrical FAIL
+     - +17.6
+     - 0
+     - +27.8 (FF)
+     - 0
+     - not run
+     - 601.344 x 254.610 um
+     - clock_columns.rst
+   * - T25
+     - T24 with a buffer at the ``test_mode`` pin
+     - routed (flow), final timing at SS -3.0 ps on one port path
+     - -3.0
+     - -3.0
+     - +23.4 (FF)
+     - 0
+     - not run
+     - 601.344 x 254.610 um
+     - clock_columns.rst
+   * - T26
+     - T25 with the constraints read again on the extracted wires before the routed repair
+     - routed (flow), flat timing (PASS), sign-off stopped
+     - +16.3
+     - 0
+     - +28.3 (FF)
+     - 0
+     - not run
+     - 601.344 x 254.610 um
+     - clock_columns.rst
+   * - T27
+     - kvs on B9: T26 with the ``test_mode`` buffer inserted in the route stage, on the placement of T24
+     - whole sign-off (PASS, --record), flat timing (PASS)
+     - +24.9
+     - 0
+     - +23.4 (FF)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.610 um
+     - clock_columns.rst

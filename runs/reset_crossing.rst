@@ -30,6 +30,7 @@ on purpose. The check does not search the shift mode, so that entry is listed an
 
 The change left one top mutant that no test can catch: ``test_mode`` stuck at 0 at the inverter's input. The AO22
 then gives ``test_mode & rst_n | stage2``, which equals the original in both modes, because ``stage2`` is 0
-whenever ``rst_n`` is 0. A proof of the module against the mutated copy, run outside the project, showed them equal.
-The mutants check cannot prove it, since its proof cuts instances out. The top still catches 29 of 30 drawn
+whenever ``rst_n`` is 0. ``make mutant-proof`` proves the module equal to the mutated copy with the equivalence
+checker, and sees a copy with the AO22's ``B2`` tied to 1 refused (*Sohar-KVS design review*, row MT-1). The
+mutants check cannot prove it, since its proof cuts instances out. The top still catches 29 of 30 drawn
 mutants and 20 of 20 control mutants.

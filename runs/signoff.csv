@@ -4,28 +4,28 @@ kvs,bench_read_beats_per_1024,1024
 kvs,bench_read_latency_cycles,7
 kvs,bench_workload_window_end_ns,2263
 kvs,bench_workload_window_start_ns,1298
-kvs,cell_area_um2,4121.05
+kvs,cell_area_um2,3745.19
 kvs,core_area_um2,153108
 kvs,die_area_um2,153108
 kvs,excepted_endpoints,7736
 kvs,exceptions,15
-kvs,hold_slack_ns,0.009689
+kvs,hold_slack_ns,0.023378
 kvs,max_delays_ns,10.943
 kvs,period_ns,0.943
-kvs,power_mw,272.502
-kvs,setup_slack_ns,0.051999
-kvs,synth_cells,17841
+kvs,power_mw,270.88
+kvs,setup_slack_ns,0.024918
+kvs,synth_cells,17750
 kvs,timed_endpoints,20616
-kvs,wire_length_um,876474
-kvs_bank,cell_area_um2,1692.08
+kvs,wire_length_um,838203
+kvs_bank,cell_area_um2,1660.4
 kvs_bank,core_area_um2,13499.9
 kvs_bank,die_area_um2,13756.1
 kvs_bank,excepted_endpoints,0
 kvs_bank,exceptions,2
-kvs_bank,hold_slack_ns,0.012564
+kvs_bank,hold_slack_ns,0.014486
 kvs_bank,period_ns,0.943
-kvs_bank,power_mw,32.3534
-kvs_bank,setup_slack_ns,0.046239
+kvs_bank,power_mw,32.2919
+kvs_bank,setup_slack_ns,0.0294
 kvs_bank,synth_cells,7174
 kvs_bank,timed_endpoints,10724
-kvs_bank,wire_length_um,118352
+kvs_bank,wire_length_um,119981
