@@ -8,11 +8,11 @@ eight bank partitions (``kvs_bank``, placed as ``u_bank0`` to ``u_bank7``) insid
 its power mesh from the chip's bumps and connect its pins on its west and east edges. What the ports do is
 specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS plan*.
 
-Each figure on this page names the run that made it, partition run B8 or top run T17 of *Runs*. B8 passed its
-whole sign-off, run again with the partition's own bench as its design bench. T17 passed its whole sign-off on
-that partition. Release 1.0 (commit 092597a) is those two layouts: its release run S4 rebuilt them bit for bit
-from a clean checkout, and passed both sign-offs, the project's own checks, ``make handoff`` and the release bars
-at both levels (runs/release.rst).
+Each figure on this page names the run that made it, partition run B9 or top run T27 of *Runs*. B9 passed its
+whole sign-off, and T27 passed its whole sign-off on that partition. Release 1.1 is those two layouts, and its
+release run S5 rebuilt them bit for bit from a clean checkout. Against release 1.0, the clock trunk of the top
+runs in the middle of a cell row, the top balances its clock columns again on the global routes, and the top's
+hold repair holds the spine to the least outside delays of the partition's budgets.
 
 
 Hand-off views
@@ -22,7 +22,8 @@ Hand-off views
 each file with its size, SHA-256 digest and run, and the commit that wrote the folder with any files that
 differed from it. Take the files of one manifest together, because the top is built on the partition's abstract
 and timing views of the same pair of runs. Before it copies anything, ``make handoff`` holds both abstracts to
-the floorplan and times both levels flat, and both passed on B8 and T17.
+the floorplan and times both levels flat. In release run S5 both abstracts passed their checks and flat timing
+passed in both modes at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,7 @@ driver and you add your own.
 
 The top's netlist holds each partition as an instance of ``kvs_bank``. To time across both levels, read it with
 the partition's netlist and SPEF in all eight instances, as the flat timing summary does. *Flat timing summary
-(runs B8 and T17)* gives that summary as a table.
+(runs B9 and T27)* gives that summary as a table.
 
 The SDC files of both levels take the reference of each port delay from the sign-off command's SDC procedure
 (``at_mean_arrival``), which names the register clock pin nearest the mean clock arrival. Outside this
@@ -82,15 +83,15 @@ Outline and placement
    * - ``kvs``
      - 601.344 x 254.610 um
      - 153,108.2 um2
-     - T17
+     - T27
    * - ``kvs_bank``
      - 139.968 x 98.280 um
      - 13,756.1 um2
-     - B8
+     - B9
 
 The outlines are the die-area goals fixed at RTL freeze (*Sohar-KVS plan*, section Outlines). Inside the top,
 the lower row of partitions is placed R0 from y = 5.130 um and the upper row MX from y = 151.200 um, which leaves
-the spine band between y = 103.410 and 151.200 um (T17). The top's core is its whole die, and its cell rows and
+the spine band between y = 103.410 and 151.200 um (T27). The top's core is its whole die, and its cell rows and
 its pins reach the die edge. No halo around the block is set for the chip. Inside the block, the top keeps a
 placement halo of 2 um around each partition, and the partition 2 um around each SRAM.
 
@@ -103,7 +104,7 @@ placement halo of 2 um around each partition, and the partition 2 um around each
      - Status
    * - R0
      - As built
-     - Signed off and analysed (T17)
+     - Signed off and analysed (T27)
    * - MX
      - Each pin stays on its edge at the mirrored height, and the layers keep their directions. The bump points
        of `Supply`_ mirror with the block.
@@ -124,7 +125,7 @@ the block. You reach it only at its pins and at the bump points of `Supply`_.
    :widths: 18 82
 
    * - Layers
-     - Use inside ``kvs`` (T17)
+     - Use inside ``kvs`` (T27)
    * - M1, M2
      - Cell rails, and signal wires on M2
    * - M3 to M6
@@ -134,7 +135,7 @@ the block. You reach it only at its pins and at the bump points of `Supply`_.
    * - M8, M9
      - Power mesh only, straps 1.6 um wide with each rail every 8 um
 
-Sign-off of T17 found no signal net above M7 and no supply wire above M9.
+Sign-off of T27 found no signal net above M7 and no supply wire above M9.
 
 
 Pins
@@ -160,55 +161,55 @@ abstract.
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``
      - 4
      - west
-     - ``clk`` M4, ``rst_n``, ``pclk`` and ``presetn`` M6
-     - 123.152 to 130.668
+     - ``clk``, ``pclk`` and ``presetn`` M4, ``rst_n`` M6
+     - 124.432 to 127.596
    * - Read request
      - ``rreq_valid``, ``rreq_seq``, ``rreq_token``, ``rreq_count``
      - 17
      - west
-     - 12 M4, 5 M6
-     - 107.724 to 120.588
+     - 9 M4, 8 M6
+     - 108.560 to 122.512
    * - Read credit
      - ``rreq_credit``
      - 1
      - west
-     - M6
-     - 114.576
+     - M4
+     - 117.900
    * - Append/fill
      - ``wr_valid``, ``wr_op``, ``wr_seq``, ``wr_page``, ``wr_last``, ``wr_data``
      - 266
      - west
-     - 157 M4, 109 M6
-     - 126.224 to 144.492
+     - 150 M4, 116 M6
+     - 108.684 to 134.892
    * - Write ready
      - ``wr_ready``
      - 1
      - west
-     - M6
-     - 131.088
+     - M4
+     - 134.700
    * - Read data
      - ``rdat_valid``, ``rdat_last``, ``rdat_error``, ``rdat_data``
      - 515
      - east
-     - 305 M4, 210 M6
-     - 108.300 to 148.044
+     - 294 M4, 221 M6
+     - 107.152 to 147.984
    * - APB
      - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``
      - 81
      - west
-     - 47 M4, 34 M6
+     - 44 M4, 37 M6
      - 103.696 to 150.924
    * - Interrupt
      - ``irq``
      - 1
      - west
      - M4
-     - 125.004
+     - 126.156
    * - Test
      - ``scan_en``, ``test_mode``, and ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11 and 16
      - 20
      - west
-     - 12 M4, 8 M6
+     - 11 M4, 9 M6
      - 103.440 to 151.184
    * - Test
      - ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 15
@@ -217,9 +218,10 @@ abstract.
      - 9 M4, 7 M6
      - 103.440 to 151.184
 
-The table is taken from the routed DEF of T17. The partition's 801 signal pins lie on its north edge on M3 and M5
-in turn, with column A's data pins over x = 0.549 to 65.724 um, the control, clock and scan pins over 66.501 to
-73.845 um and column B's data pins over 74.025 to 139.356 um (B8). Its supply pins are 18 M6 shapes for each net.
+The table is taken from the routed DEF of T27, at the centre of each pin. The partition's 801 signal pins lie on
+its north edge on M3 and M5 in turn, with column A's data pins over x = 0.549 to 65.724 um, the control, clock and
+scan pins over 66.501 to 73.845 um and column B's data pins over 74.025 to 139.356 um (B9). Its supply pins are 18
+M6 shapes for each net.
 
 
 Supply
@@ -235,7 +237,7 @@ analysis holds them at the ideal supply. Your bumps must land on them for the fi
    :widths: 40 60
 
    * - Item
-     - Value (T17)
+     - Value (T27)
    * - VDD sites
      - (10, 10) um, then every 40 um up to (570, 210) um
    * - VSS sites
@@ -260,14 +262,14 @@ The static IR limit of 3% per rail is split between the levels, because their dr
      - Run
    * - ``kvs_bank``, from its M6 pins
      - 1%
-     - 0.395% (2.76 mV)
-     - 0.369% (2.58 mV)
-     - B8
+     - 0.411% (2.88 mV)
+     - 0.379% (2.66 mV)
+     - B9
    * - ``kvs``, from the bump points
      - 2%
-     - 1.48% (10.3 mV, in ``u_bank5``)
-     - 1.33% (9.33 mV, in ``u_bank7``)
-     - T17
+     - 1.47% (10.3 mV, in ``u_bank5``)
+     - 1.33% (9.32 mV, in ``u_bank7``)
+     - T27
 
 The drop of the chip's grid, bumps and package comes on top of these figures.
 
@@ -279,18 +281,18 @@ The drop of the chip's grid, bumps and package comes on top of these figures.
      - Value
      - Run
    * - Block power on the top bench's workload at TT, 0.7 V
-     - 272.5 mW, of which 258.8 mW in the eight partitions
-     - T17
+     - 270.9 mW, of which 258.3 mW in the eight partitions
+     - T27
    * - Partition power on its own bench's workload (``random``, seed 1), which the top counts for each
        partition
-     - 32.35 mW, of which 28.30 mW in its four SRAMs
-     - B8
-   * - Block current, 272.5 mW / 0.7 V
+     - 32.29 mW, of which 28.30 mW in its four SRAMs
+     - B9
+   * - Block current, 270.9 mW / 0.7 V
      - 0.39 A
-     - derived from T17
+     - derived from T27
    * - Current of one bump site, 0.39 A over the 90 sites of a rail
      - 4.3 mA
-     - derived from T17
+     - derived from T27
 
 Each SRAM counts its model's own power and 4 mW while accessed, and all 32 are counted as accessed. The power,
 the current and the IR drop therefore rest on that estimate and are pessimistic.
@@ -301,8 +303,9 @@ Clocks
 
 The block has two clocks, ``clk`` (943 ps) and ``pclk`` (10 ns), asynchronous to each other. Both run at 10 ns in
 the ``shift`` mode. The ``clk`` tree starts at the west pin, runs a trunk along the spine band and drops to each
-partition's ``clk`` pin. The ``pclk`` tree stays local to the APB logic at the west end. The table gives the
-insertion delay from each clock pin to the registers, from the flow's clock reports of T17.
+partition's ``clk`` pin. The trunk runs in the middle of the cell row that holds the clock pin, between the via
+pads of the power grid on the row boundaries. The ``pclk`` tree stays local to the APB logic at the west end. The
+table gives the insertion delay from each clock pin to the registers, from the flow's clock reports of T27.
 
 .. list-table::
    :header-rows: 1
@@ -315,28 +318,28 @@ insertion delay from each clock pin to the registers, from the flow's clock repo
      - FF
    * - ``clk``
      - Mean, which the port budgets count from
-     - 572.6 ps
-     - 456.0 ps
-     - 388.8 ps
+     - 553.7 ps
+     - 440.6 ps
+     - 375.8 ps
    * - ``clk``
      - Late arrival, least and most over 3,632 registers
-     - 557.8 to 638.8 ps
-     - 442.2 to 508.8 ps
-     - 375.2 to 433.7 ps
+     - 580.7 to 608.1 ps
+     - 457.7 to 483.8 ps
+     - 387.5 to 411.2 ps
    * - ``pclk``
      - Mean, which the port budgets count from
-     - 103.6 ps
-     - 77.3 ps
-     - 62.8 ps
+     - 98.3 ps
+     - 73.5 ps
+     - 59.4 ps
    * - ``pclk``
      - Late arrival, least and most over 110 registers
-     - 110.2 to 118.2 ps
-     - 81.5 to 89.7 ps
-     - 65.6 to 73.6 ps
+     - 104.5 to 108.0 ps
+     - 77.6 to 80.4 ps
+     - 62.1 to 65.1 ps
 
-Sign-off of T17 reads the mean arrival of ``clk`` as 579.9, 463.3 and 396.2 ps, and of ``pclk`` as 104.7, 78.3
-and 63.7 ps, at SS, TT and FF. It holds the port registers of ``clk`` within 45.9 ps of their mean at SS (limit
-47.15 ps), and the worst clock-pin slew is 32.2 ps at TT (limit 60 ps).
+Sign-off of T27 reads the mean arrival of ``clk`` as 557.9, 445.0 and 380.4 ps, and of ``pclk`` as 99.1, 74.2
+and 60.1 ps, at SS, TT and FF. It holds the port registers of ``clk`` within 14.6 ps of their mean at SS (limit
+47.15 ps), and the worst clock-pin slew is 29.3 ps at TT (limit 60 ps).
 
 The port budgets count from the mean arrival at the block's port registers. Balance the block's ``clk`` pin as
 a sink whose insertion delay is the mean above, against the chip's registers that drive or capture the block's
@@ -346,9 +349,12 @@ each other, because the block synchronizes all crossings between them. The analy
 ``BUFx2_ASAP7_75t_R`` driving each clock pin.
 
 You need not treat the partitions separately. The top balances each partition's ``clk`` pin against the spine's
-registers of its column with the partition's insertion delay from its Liberty view, which T17 reads as 166.3 to
-173.1 ps at SS, 124.7 to 128.6 ps at TT and 102.2 to 104.4 ps at FF. It then delays the earlier of its four
-columns to the latest, so that paths between columns see little skew.
+registers of its column with the partition's insertion delay from its Liberty view, which T27 reads as 168.6 to
+172.2 ps at SS, 125.4 to 127.3 ps at TT and 102.9 to 104.1 ps at FF. It then delays the earlier of its four
+columns to the latest, so that paths between columns see little skew. The route stage repeats both steps on the
+global routes, whose delays foretell the routed clock within a few ps. Once routed, the ``clk`` pins of the eight
+partitions lie within 7.7 ps of each other at SS (440.3, 433.2, 435.1 and 437.8 ps in columns 0 to 3 of the lower
+row), and the spine registers of columns 2 and 3 are reached 9 to 17 ps after those of columns 0 and 1 (T27).
 
 
 Resets
@@ -383,9 +389,10 @@ interface*, sections Clocks and resets, Core reset, Reset lengths and Initial cr
 The constraints time both reset inputs from their clock's source edge, without the tree's latency. An assertion
 of ``rst_n`` must reach the synchronizers and ready gates within 943 ps, and one of ``presetn`` within 10 ns.
 Neither input has a hold check. In the ``func`` mode ``rst_n`` reaches only the two flops of its synchronizer and
-the test-mode bypass gate, and the synchronizer's output holds ``wr_ready`` low. In T17 the recovery slack at the
-core reset synchronizer is +681.4 ps at SS, and the worst path to ``wr_ready``, which starts at the
-synchronizer's second flop, has +60.1 ps of setup slack at SS against the ``wr_ready`` budget.
+the test-mode bypass gate, and the synchronizer's output holds ``wr_ready`` low. In the sign-off of T27 the
+recovery slack at the core reset synchronizer is +713.8 ps at SS. The worst path to ``wr_ready`` starts at the
+write ingress's ready register and has +112.0 ps of setup slack at SS against the ``wr_ready`` budget, so the path
+from the synchronizer's second flop has at least as much.
 
 
 Port timing
@@ -468,15 +475,19 @@ is 5% early and late.
      - see `Resets`_
      -
 
-The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B8 in T17, the
-worst path from or to a top port has +53.4 ps of setup at SS and +18.4 ps of hold at FF in the ``func`` mode.
+The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B9 in T27, the
+worst path from or to a top port has +19.0 ps of setup at SS and +29.4 ps of hold at FF in the ``func`` mode.
 
 The partition's constraints give the outside a share of the period, counted from the mean clock arrival at its
 pin registers: 65% for most pins, 72% for the write row and data and 79% for the read data. These are the shares
 of the one budget revision (*Sohar-KVS plan*, section Budget revision), and the ``shift`` mode gives the same
-shares of its 10 ns period. The top's flow holds the spine inside them, and in the flat timing of B8 in T17 the
-least spare that the spine leaves at SS is +44.7 ps on ``wc_*``, +28.0 ps on ``rd_*`` and +52.7 ps on
-``scan_in``.
+shares of its 10 ns period. The top's flow holds the spine inside them on both sides. Its setup repair times each
+partition by a budget view at SS, and its hold repair by a hold budget view at SS and at FF, in which each pin's
+hold and least clock-to-output times are moved by the pin's hold slack at the partition's own budgets. The spine
+therefore gives each partition pin at least the least outside delay of the table below. Flat timing fails where
+the spare that the spine leaves a port group is negative, for setup at SS and for hold at SS and FF. In the flat
+timing of B9 in T27 the least setup spare at SS is +70.4 ps on ``wc_*``, +22.5 ps on ``rd_*`` and +106.5 ps on
+``scan_in``, and the least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF.
 
 .. list-table::
    :header-rows: 1
@@ -512,17 +523,17 @@ The Liberty views of both levels are written from the routed layout in the ``fun
 from the ``views`` constraints and the extracted wires of that corner. They leave out three margins that the
 routed timing of each level holds: the 28 ps setup uncertainty, the 8 ps hold uncertainty and the 5% OCV derate of
 the clock-to-output paths. ``make liberty-compare`` times each level's routed layout the way its views were
-written and compares every setup, hold and clock-to-output arc of every port at SS, TT and FF. It writes
-``build/kvs/reports/liberty_compare.txt`` and ``build/kvs_bank/reports/liberty_compare.txt``, and it fails on a
-missing file, port, arc or table. The figures below come from the layouts of release run S4, which are partition
-run B8 and top run T17.
+written and compares every setup, hold, clock-to-output and least clock-to-output arc of every port at SS, TT and
+FF. It writes ``build/kvs/reports/liberty_compare.txt`` and ``build/kvs_bank/reports/liberty_compare.txt``, and it
+fails on a missing file, port, arc or table.
 
-Each figure is the view's value less the routed value, over every port of the level. The ports at both ends of
-each range are named.
+The figures below come from ``make handoff`` on the layouts of B9 and T27; release run S5 rebuilt those layouts and
+ran ``make handoff`` again. Each figure is the view's value less the routed value, the worst port of the level, and
+names that port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 14 10 29 29
+   :widths: 10 8 12 10 30 30
 
    * - Level
      - Corner
@@ -532,53 +543,50 @@ each range are named.
      - Least clock-to-output
    * - ``kvs``
      - SS
-     - -28.0 to -27.8 ps
+     - -28.0 ps
      - -8.0 ps
-     - -63.9 ps (``scan_out[5]``) to -14.2 ps (``prdata[28]``)
-     - +10.4 ps (``prdata[30]``) to +51.6 ps (``scan_out[15]``)
+     - -63.9 ps (``rdat_data[22]``)
+     - +46.9 ps (``scan_out[7]``)
    * - ``kvs``
      - TT
-     - -28.0 to -27.9 ps
+     - -28.0 ps
      - -8.0 ps
-     - -46.5 ps (``scan_out[5]``) to -9.8 ps (``prdata[28]``)
-     - +7.5 ps (``prdata[30]``) to +39.3 ps (``scan_out[15]``)
+     - -47.8 ps (``rdat_data[22]``)
+     - +36.1 ps (``scan_out[7]``)
    * - ``kvs``
      - FF
-     - -28.0 to -27.9 ps
+     - -28.0 ps
      - -8.0 ps
-     - -37.9 ps (``scan_out[5]``) to -7.4 ps (``prdata[28]``)
-     - +5.8 ps (``prdata[30]``) to +32.0 ps (``scan_out[15]``)
+     - -39.0 ps (``rdat_data[2]``)
+     - +29.9 ps (``scan_out[7]``)
    * - ``kvs_bank``
      - SS
      - -28.0 ps
      - -8.0 ps
-     - -38.4 ps (``scan_out[3]``) to -13.0 ps (``rd_data[367]``)
-     - -2.9 ps (``scan_out[3]``) to +13.9 ps (``wc_credit[1]``)
+     - -31.9 ps (``scan_out[3]``)
+     - +13.0 ps (``rd_data[116]``)
    * - ``kvs_bank``
      - TT
      - -28.0 ps
      - -8.0 ps
-     - -26.6 ps (``scan_out[3]``) to -9.1 ps (``rd_data[367]``)
-     - -2.7 ps (``scan_out[3]``) to +9.7 ps (``wc_credit[1]``)
+     - -23.1 ps (``scan_out[3]``)
+     - +9.3 ps (``rd_data[116]``)
    * - ``kvs_bank``
      - FF
      - -28.0 ps
      - -8.0 ps
-     - -20.7 ps (``scan_out[3]``) to -7.1 ps (``rd_data[367]``)
-     - -2.6 ps (``scan_out[3]``) to +7.5 ps (``wc_credit[1]``)
+     - -18.7 ps (``scan_out[3]``)
+     - +7.2 ps (``rd_data[374]``)
 
-A negative setup or hold figure means that the view asks for less than the layout needs. A negative latest
+A negative setup or hold figure means that the view asks for less than the layout needs, a negative latest
 clock-to-output means that the view's data arrives earlier than the layout's, and a positive least clock-to-output
-means that it leaves later. Every figure in the table except the negative least clock-to-output of the partition's
-``scan_out`` therefore makes your check optimistic.
+means that it leaves later. Each of these makes your check optimistic.
 
-On the hold side, every hold arc of both levels is early by exactly the 8 ps hold uncertainty at every corner.
-Every least clock-to-output arc lacks the 5% early derate, so the view's earliest output is late by up to 32.0 ps
-at FF at the top (``scan_out[15]``, and 23.5 ps on ``rdat_*``) and up to 7.5 ps in the partition
-(``wc_credit[1]``). A hold check that you make through these views is optimistic by those amounts, and you must add
-the margins below. The early derate of 0.95 covers the least clock-to-output of every port of both levels at every
-corner of S4. The late derate of 1.05 alone does not cover the latest clock-to-output, because up to 9.9 ps
-(``rdat_data[158]`` at SS) at the top and 23.6 ps (``scan_out[3]`` at SS) in the partition remain after it.
+On the hold side, every hold arc of both levels is early by exactly the 8 ps hold uncertainty at every corner,
+and every least clock-to-output arc is late, by up to 29.9 ps at FF at the top (``scan_out[7]``, 22.2 ps on
+``rdat_*``) and 7.2 ps in the partition. The comparison reports the early derate of 0.95 as covering the least
+clock-to-output at every corner. A check that you make through the views is optimistic by these amounts, and you
+must add the margins below.
 
 .. list-table::
    :header-rows: 1
@@ -590,7 +598,7 @@ corner of S4. The late derate of 1.05 alone does not cover the latest clock-to-o
      - A hold uncertainty of at least 8 ps on the block's clock, at every corner
    * - Hold at the registers that capture the block's outputs
      - An early derate of 0.95 on the block's clock-to-output arcs, or at least the largest least clock-to-output
-       figure of the table at each corner (32.0 ps at FF for ``kvs``)
+       figure of the table at each corner (46.9 ps at SS and 29.9 ps at FF for ``kvs``)
    * - Setup at the block's inputs
      - A setup uncertainty of at least 28 ps on the block's clock
    * - Setup at the registers that capture the block's outputs
@@ -639,10 +647,10 @@ returns its input inverted.
 
 The ports of each ``clk`` chain stand at the end of the block nearer its partition, so chains 4 to 7 and 12 to 15
 (through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7``) enter and leave at the east edge, and all other
-test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T17 and B8. The scan
-shift simulation shifted through all chains of B8 and of T17 in the release run S4, and passed. The longest chain
-takes 1,298 shift cycles, which is 12.98 us at 10 ns. The ``shift`` mode met timing at 10 ns in T17 with +6,042.7
-ps of setup at SS and +9.7 ps of hold at FF.
+test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T27 and B9. The scan
+shift simulation shifted through the 4 chains of B9 and the 17 chains of T27 in release run S5, and passed.
+The longest chain takes 1,298 shift cycles, which is 12.98 us at 10 ns. The ``shift`` mode met timing at 10 ns in
+T27 with +5,991.0 ps of setup at SS and +23.4 ps of hold at FF.
 
 
 What was not run or rests on estimates
@@ -656,41 +664,41 @@ What was not run or rests on estimates
      - Effect
    * - SRAM model
      - ``fakeram_256x128`` has a typical view only, which the constraints derate by 10% early and late.
-       Paths through an SRAM (B8), and the power, current and IR drop above, are estimates.
+       Paths through an SRAM (B9), and the power, current and IR drop above, are estimates.
    * - SRAM layout
      - The kit has no SRAM layout. The GDS of both levels holds the SRAM cells empty, and DRC and LVS took them
-       as black boxes by their LEF pins (B8, T17). A real macro layout must replace them before chip-level DRC
+       as black boxes by their LEF pins (B9, T27). A real macro layout must replace them before chip-level DRC
        and LVS.
    * - TT not timed flat
-     - Flat timing ran at SS and FF in both modes. At TT each level was timed alone by sign-off, with +88.9 ps
-       of setup in B8 and +146.7 ps in T17 (``func``).
+     - Flat timing ran at SS and FF in both modes. At TT each level was timed alone by sign-off, with +78.3 ps
+       of setup in B9 and +158.9 ps in T27 (``func``).
    * - Partitions timed as abstracts
-     - The top's sign-off (T17) times each partition by its Liberty view, which is written from the routed
-       partition in the ``func`` mode. Only the flat timing of B8 in T17 times the partitions from their netlist
+     - The top's sign-off (T27) times each partition by its Liberty view, which is written from the routed
+       partition in the ``func`` mode. Only the flat timing of B9 in T27 times the partitions from their netlist
        and SPEF. The top's LVS traced the partitions to their pins only, and the top's power counts each
-       partition at the 32.35 mW of B8.
-   * - Top's Liberty views
-     - Only their setup and clock-to-output arcs were compared with the routed timing. Their hold arcs and least
-       clock-to-output were not.
+       partition at the 32.29 mW of B9.
+   * - Liberty views
+     - Both levels' views were compared arc by arc with their routed timing at SS, TT and FF (section Liberty
+       views). The comparison times each level alone, not inside the chip.
    * - Reset assertion
      - An assertion of ``rst_n`` reaches ``wr_ready`` through the asynchronous clear of the synchronizer's
-       flops. No figure on this page times that path against its 943 ps bound (T17).
+       flops. No figure on this page times that path against its 943 ps bound (T27).
    * - Extraction corners
      - The SPEF of SS, TT and FF come from one set of extraction rules and have the same wire capacitance
-       (147.5 pF in T17, 16.6 pF in B8). Only the cells differ between corners.
+       (133.0 pF in T27, 16.9 pF in B9). Only the cells differ between corners.
    * - DRC, LVS and antennas
-     - The DRC deck ran on 318 of the top's 1,586 windows (T17) and on 36 of the partition's 140 (B8). It left
-       533,219 markers at the top and 12,878 in the partition unjudged, in rules that stock blocks also break.
+     - The DRC deck ran on 318 of the top's 1,586 windows (T27) and on 36 of the partition's 140 (B9). It left
+       517,192 markers at the top and 12,861 in the partition unjudged, in rules that stock blocks also break.
        The kit has no LVS deck and no antenna rules. LVS traced metal to the cell pins without extracting
        devices, and no antenna check ran.
    * - Scan enable and capture
      - ``scan_en`` and ``test_mode`` are constant in each mode, and their switching is not timed. A capture
        cycle with ``test_mode`` at 1 is not a constrained mode either. ``scan_en`` reaches 3,738 scan flops,
-       16 clock gates and the eight partitions through 216 buffers in 15 levels (T17).
+       16 clock gates and the eight partitions through 209 buffers in 25 levels (T27).
    * - Power activity
-     - The activity comes from a simulation without cell delays and leaves glitch power out (B8, T17).
+     - The activity comes from a simulation without cell delays and leaves glitch power out (B9, T27).
    * - Orientation and halo
      - Only R0 was built and analysed, and no halo for the chip is set.
    * - Clean rebuild
-     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.0 with an empty build folder (run
-       S4) rebuilt B8 and T17 bit for bit and passed. The protocol models are not part of that rebuild.
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.1 with an empty build folder (run
+       S5) rebuilt B9 and T27. The protocol models are not part of that rebuild.

@@ -1029,3 +1029,35 @@ At the release, the benches that count give 100% of lines and branches in the pa
 99.6% of branches at the top. The mutant analysis catches 30 of 30 drawn mutants and 20 of 20 control mutants in
 the partition, and 29 of 30 and 20 of 20 at the top, whose survivor cannot be caught (README, weaknesses). The
 layouts that S4 rebuilt are those of runs B8 and T17, bit for bit.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 068104f, the same RTL, with the layouts of partition run B9 and top run T27. It holds
+the spine to the least-delay side of the partition budgets as well as the latest side, balances the routed clock
+columns, reads the partition's wires before its constraints and compares the hand-off views on their hold side.
+Its release run is S5 (runs/release.rst), a clean checkout of the commit with an empty build folder, on 8 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``: layouts of both levels, sign-off of each, the project's own scripts
+     - SIGNOFF PASS for ``kvs_bank`` (29 checks) and ``kvs`` (30 checks); own scripts PASS
+     - 3,953 s (layouts 313 s, ``kvs_bank`` 342 s, ``kvs`` 2,033 s, own scripts 1,265 s)
+   * - ``make handoff``
+     - views and manifest written; abstract checks, Liberty comparison of both levels and flat timing PASS
+     - 847 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks, nothing open
+     - 375 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 2,047 s
+
+At the release the benches that count give 100% of lines and branches in the partition and 100% of lines and
+99.6% of branches at the top. The mutant analysis catches 30 of 30 drawn and 20 of 20 control mutants in the
+partition, and 29 of 30 and 20 of 20 at the top, whose survivor ``make mutant-proof`` proves equivalent.
+The layouts that S5 rebuilt are those of runs B9 and T27, bit for bit.

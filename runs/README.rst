@@ -6,8 +6,9 @@ This table lists every layout run of both levels that decided something. Timing 
 setup uncertainty. Placed figures use ideal clocks and estimated parasitics, routed figures extracted parasitics.
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
 runs. runs/signoff.csv holds the figures of the whole sign-off runs B9 and T27, written by their ``--record``
-option, which later runs and releases compare with (B8 and T17 until release 1.0). flat_timing.rst is the flat timing summary per instance of
-the latest layouts of both levels, and release.rst records the release runs S2 to S4.
+option, which later runs and releases compare with (B8 and T17 until release 1.0). flat_timing.rst is the flat
+timing summary per instance of the latest layouts of both levels, and release.rst records the release runs S2 to
+S5.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,13 @@ the latest layouts of both levels, and release.rst records the release runs S2 t
      - 0 beyond stock markers
      - 601.344 x 254.610 um
      - clock_columns.rst
+   * - S5
+     - both levels, release 1.1: make signoff from a clean checkout of 068104f and an empty build folder
+     - whole sign-off of both levels and own scripts (PASS), make handoff, --release at both levels (PASS)
+     - +29.4 partition, +24.9 top
+     - 0
+     - +14.5 partition, +23.4 top (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B9 and T27
+     - release.rst

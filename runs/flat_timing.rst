@@ -1,14 +1,17 @@
 ========================================
-Flat timing summary (runs B8 and T17)
+Flat timing summary (runs B9 and T27)
 ========================================
 
 This is the flat timing summary that is handed over with the GDS of both levels. ``make handoff`` runs
-``scripts/flat_timing.sh`` on the top's routed netlist of run T17 with the partition's routed netlist of run B8 in
+``scripts/flat_timing.sh`` on the top's routed netlist of run T27 with the partition's routed netlist of run B9 in
 all eight instances, each with the flow's extracted parasitics of its level, under the top's constraints of each
 mode. The top's port budgets count from the spine register nearest the spine's mean clock arrival, as in the top's
 own sign-off. The table gives the worst slack in ps of every path that ends in, starts from or crosses into a
-region. Setup binds at SS and hold at FF, so the table shows those corners. Both modes pass at both corners. The
-``make handoff`` of release run S4 wrote summary files equal byte for byte to those that this table was taken from.
+region. Setup binds at SS and hold at FF, so the table shows those corners. Both modes pass at both corners.
+
+The figures come from four runs of the script, one for each mode and corner, on the inputs that ``make handoff``
+times: the flow's netlists of B9 and T27 and their SPEF of each corner. The ``make handoff`` of release run S5
+wrote summary files equal to them, apart from the paths of the files read.
 
 .. list-table::
    :header-rows: 1
@@ -19,93 +22,105 @@ region. Setup binds at SS and hold at FF, so the table shows those corners. Both
      - Setup, shift, SS
      - Hold, shift, FF
    * - ``u_bank0``
-     - +79.4
-     - +12.9
-     - +9136.4
-     - +12.9
+     - +71.7
+     - +14.8
+     - +9128.7
+     - +14.8
    * - ``u_bank1``
-     - +91.1
-     - +12.9
-     - +9148.1
-     - +12.9
+     - +119.8
+     - +14.8
+     - +9176.8
+     - +14.8
    * - ``u_bank2``
-     - +91.1
-     - +12.9
-     - +9148.1
-     - +12.9
+     - +119.8
+     - +14.8
+     - +9176.8
+     - +14.8
    * - ``u_bank3``
-     - +91.1
-     - +12.9
-     - +9148.1
-     - +12.9
+     - +119.8
+     - +14.8
+     - +9176.8
+     - +14.8
    * - ``u_bank4``
-     - +80.7
-     - +12.9
-     - +9137.7
-     - +12.9
+     - +70.7
+     - +14.8
+     - +9127.7
+     - +14.8
    * - ``u_bank5``
-     - +91.1
-     - +12.9
-     - +9148.1
-     - +12.9
+     - +119.8
+     - +14.8
+     - +9176.8
+     - +14.8
    * - ``u_bank6``
-     - +91.1
-     - +12.9
-     - +9148.1
-     - +12.9
+     - +119.8
+     - +14.8
+     - +9176.8
+     - +14.8
    * - ``u_bank7``
-     - +90.6
-     - +12.9
-     - +9147.6
-     - +12.9
+     - +119.8
+     - +14.8
+     - +9176.8
+     - +14.8
    * - spine registers
-     - +39.0
-     - +10.0
-     - +9096.0
-     - +10.0
+     - +26.4
+     - +27.9
+     - +9083.4
+     - +27.9
    * - top ports
-     - +53.4
-     - +18.4
-     - +6016.1
-     - +18.4
+     - +19.0
+     - +29.4
+     - +5962.8
+     - +29.4
 
-The worst setup path of the functional mode lies inside the spine (+39.0 ps). Into and out of the partitions the
-worst is +79.4 ps, on the read data of ``u_bank0`` at the west end. The worst hold is +10.0 ps in the spine and
-+12.9 ps inside each instance.
+The worst setup path of the functional mode starts at a top port, from ``rreq_seq[2]`` into the read sequencer
+(+19.0 ps), and the worst inside the spine has +26.4 ps. Into and out of the partitions the worst is +70.7 ps, on
+the read data of ``u_bank4`` at the west end, with ``u_bank0`` below it at +71.7 ps. The worst hold is +14.8 ps
+inside each instance, +27.9 ps in the spine and +29.4 ps at the top's ports.
 
-Each port group of the partition keeps its spine within its share of the revised budgets at SS. The spare time is
-the least flat slack of a pin less its slack in the partition alone at its own budgets, over the eight instances:
+Each port group of the partition keeps its spine within the revised budgets. The spare time is the least flat
+slack of a pin less its slack in the partition alone at its own budgets, over the eight instances. The spare
+setup time is that of the latest outside delay at SS, and the spare hold time that of the least outside delay at
+each corner:
 
 .. list-table::
    :header-rows: 1
 
    * - Port group
      - Spare setup, func, SS
+     - Spare hold, func, SS
      - Spare hold, func, FF
    * - ``rc_*``
-     - +420.5
-     - +19.6
+     - +428.8
+     - +77.3
+     - +27.9
    * - ``wc_*``
-     - +44.7
-     - +14.7
+     - +70.4
+     - +116.4
+     - +41.3
    * - ``wc_credit``
-     - +75.9
-     - -18.9
+     - +146.2
+     - +69.7
+     - +27.7
    * - ``rd_*``
-     - +28.0
-     - +17.5
+     - +22.5
+     - +43.3
+     - +26.0
    * - ``rst_n``
-     - +441.3
-     - +46.3
+     - +439.2
+     - +82.9
+     - +39.1
    * - ``scan_in``
-     - +52.7
-     - -8.4
+     - +106.5
+     - +58.3
+     - +31.3
    * - ``scan_out``
-     - +379.6
-     - -28.1
+     - +326.9
+     - +67.4
+     - +26.0
 
-The script fails where a spare setup time at SS is negative. Spare hold times are printed and not judged. Three
-are negative: there the spine gives less delay than the partition's least outside delay allows, and flat hold
-passes only on the partition's own hold margin. The script writes the full summaries, the paths and a table of
-every partition pin to ``build/handoff_flat``, and ``make handoff`` copies the summaries to
-``build/handoff/flat_timing``. TT was not timed flat, since sign-off times it at each level.
+The script fails where a spare setup time at SS or a spare hold time at any corner that it runs is negative.
+Every spare is positive here. The least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF, since the
+top's hold repair gives each partition pin at least its least outside delay (*Top: the least-delay side of the
+budgets (T27, B9)*). The shift mode gives the same hold spares as the functional mode. The script writes the full
+summaries, the paths and a table of every partition pin to ``build/handoff_flat``, and ``make handoff`` copies
+the summaries to ``build/handoff/flat_timing``. TT was not timed flat, since sign-off times it at each level.

@@ -1,6 +1,6 @@
-=====================================
-Release 1.0: the release runs (S2-S4)
-=====================================
+=========================================
+Releases 1.0 and 1.1: the release runs
+=========================================
 
 Release 1.0 is commit 092597a. Three runs of ``make signoff`` led to it. Each started from a fresh clone of the
 repository at the commit named, in a folder of its own, on 8 cores (``SIGNOFF_CORES = 8``, ``THREADS = 4`` in the
@@ -141,3 +141,92 @@ judged; flat hold passes on the partition's own margin (README, weaknesses).
 
 Not run in S4: the protocol models (``make model``) and CI's early sign-off, which are not part of
 ``make signoff``; CI runs the latter on every landing.
+
+S5: the release run of release 1.1
+==================================
+
+Release 1.1 is commit 068104f. A fresh clone of it, with ``build`` linked to an empty folder, ran ``make
+signoff``, then ``make handoff HANDOFF_RUN="kvs_bank=S5 kvs=S5"`` beside ``signoff run signoff/NAME.toml
+--release`` for the partition and then the top, each in its own output folder. The work tree had no change before
+or after. The layouts are those of partition run B9 and top run T27, bit for bit: the DEF and netlists of both
+levels, and both synthesized netlists, have the same SHA-256 as in the runs whose whole sign-off wrote
+runs/signoff.csv (partition DEF ``4d3ccf7d9cd7``, netlist ``61251ce8bbe7``; top DEF ``f8b7d1ea46ef``, netlist
+``32ba4f89507b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Layouts of both levels, the partition's views
+     - synthesis to GDS, both levels
+     - 313 s
+   * - Sign-off of ``kvs_bank``
+     - SIGNOFF PASS, 29 checks
+     - 342 s
+   * - Sign-off of ``kvs``
+     - SIGNOFF PASS, 30 checks
+     - 2,033 s
+   * - Own scripts
+     - scan shift, four-state reset check, SLVT share, flat timing, level checks: all PASS
+     - 1,265 s
+   * - ``make signoff`` in all
+     - exit 0
+     - 3,953 s
+   * - ``make handoff``
+     - views of both levels; both abstracts held to the floorplan (PASS) and their two bad-input cases seen to
+       fail; both levels' Liberty compared with their routed timing at SS, TT and FF, and the comparison seen to
+       fail on its bad inputs; flat timing of both modes at SS and FF (PASS); manifest of 32 files, commit 068104f,
+       tree clean
+     - 847 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks
+     - 375 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks
+     - 2,047 s
+
+``make handoff`` and the two release runs ran side by side after ``make signoff``. The whole of S5 ran from
+22:38:09 to 00:24:24 UTC, 6,375 s. Verdict lines, the same in ``make signoff`` and in the two release runs::
+
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record checks compared the figures with runs/signoff.csv and passed (14 items in the partition, 20 at the top).
+
+Figures of the sign-off runs::
+
+    kvs_bank: synth_cells=7174 die_area_um2=13756 cell_area_um2=1660.4 power_mw=32.292 period_ns=0.943
+              setup_slack_ns=0.0294 hold_slack_ns=0.014486 timed_endpoints=10724
+    kvs:      synth_cells=17750 die_area_um2=1.5311e+05 cell_area_um2=3745.2 power_mw=270.88 period_ns=0.943
+              setup_slack_ns=0.024918 hold_slack_ns=0.023378 timed_endpoints=20616 port skew 14.6 ps
+              bench_read_latency_cycles=7 bench_read_beats_per_1024=1024 bench_page_cross_stall_cycles=0
+
+The project's own scripts::
+
+    scan shift: PASS: 4 chains of kvs_bank, 2142 flops, shifted 1200 cycles
+    scan shift: PASS: 17 chains of kvs, 20874 flops, shifted 2724 cycles
+    xcheck: PASS: kvs_bank, 4 outputs (rd_data, rd_valid, scan_out, wc_credit) as required after a 50 ns reset
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid,
+            rreq_credit, wr_ready) as required after a 50 ns reset
+    slvt share: PASS: 0 of 9947 standard cells are SLVT, 0.0% against at most 28%
+    slvt share: PASS: 0 of 28955 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: func SS, FF and shift SS, FF: result PASS each
+    level checks: PASS (0 faults)
+
+Flat timing on the sign-off parasitics, worst over the eight instances, in ps, functional mode. The shift tables
+give the same hold figures::
+
+    group      dir     setup at SS                  hold at FF                    spare_su SS  spare_ho SS  spare_ho FF
+    rc_*       in      618.9 u_bank5/rc_valid        51.4 u_bank2/rc_valid           435.9         77.8         25.7
+    wc_*       in      175.9 u_bank4/wc_data[160]    75.6 u_bank5/wc_data[226]        71.9        110.9         38.3
+    wc_credit  out     346.0 u_bank3/wc_credit[0]    74.5 u_bank5/wc_credit[1]       171.9         65.0         25.7
+    rd_*       out      79.4 u_bank4/rd_data[403]    55.1 u_bank3/rd_data[388]        33.8         38.8         24.8
+    rst_n      in      596.3 u_bank6/rst_n           54.9 u_bank4/rst_n              448.6         80.0         37.4
+    scan_in    in      227.1 u_bank1/scan_in[0]      45.8 u_bank0/scan_in[2]         115.1         60.8         28.7
+    scan_out   out     492.9 u_bank2/scan_out[3]     69.5 u_bank5/scan_out[1]        338.8         57.9         25.3
+    worst setup 25.4 ps (SS), worst hold 14.5 ps (FF)
+
+Every setup spare at SS and every hold spare at SS and FF is at least 0, as the script now requires. The
+partitions' mean clk latency at SS lies between 568.0 and 577.0 ps.
