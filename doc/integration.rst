@@ -8,24 +8,28 @@ eight bank partitions (``kvs_bank``, placed as ``u_bank0`` to ``u_bank7``) insid
 its power mesh from the chip's bumps and connect its pins on its west and east edges. What the ports do is
 specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS plan*.
 
-Each figure on this page names the run that made it, partition run B9 or top run T27 of *Runs*. B9 passed its
-whole sign-off, and T27 passed its whole sign-off on that partition. Release 1.1 is those two layouts, and its
-release run S5 rebuilt them bit for bit from a clean checkout. Against release 1.0, the clock trunk of the top
-runs in the middle of a cell row, the top balances its clock columns again on the global routes, and the top's
-hold repair holds the spine to the least outside delays of the partition's budgets.
+Release 1.2 is partition run B9 and top run E7 of *Runs*. Against release 1.1 (B9 and top run T27), the top
+carries revision 2 of the register map, made as an ECO on the routed layout of T27, and eight clusters of spare
+cells in the spine band, while the partition is unchanged. B9 passed its whole sign-off, and E7 passed its whole
+sign-off on that partition, with a frozen check against T27 that found no change of the ports, the pins and their
+order, the outline or the placement of the cells of T27, apart from 15 gates that the change left without a load
+and removed. The ECO's wiring comparison also found the power grid unchanged. E7 therefore keeps the outline,
+pins, cell placement, bump points and power mesh of T27, and this page gives their figures from T27. Every other
+figure names the run that made it, B9 or E7.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The top's views come from the layout of
-the ECO that makes revision 2 of the register map (section `Changing the released top`_). The figures on this page
-are those of release 1.1 (B9 and T27) until the release run of release 1.2 is made. ``MANIFEST.txt`` in that folder lists
-each file with its size, SHA-256 digest and run, and the commit that wrote the folder with any files that
-differed from it. Take the files of one manifest together, because the top is built on the partition's abstract
-and timing views of the same pair of runs. Before it copies anything, ``make handoff`` holds both abstracts to
-the floorplan and times both levels flat. In release run S5 both abstracts passed their checks and flat timing
-passed in both modes at SS and FF.
+``make handoff`` writes the views of release 1.2 into ``build/handoff/``, those of the partition from B9 and those
+of the top from E7. Against release 1.1, the partition's views are unchanged. The top's views carry revision 2 of
+the register map and the spare cells of the spine band (section `Changing the released top`_) on the outline and
+pins of release 1.1, and the flat timing summary is that of B9 in E7.
+``MANIFEST.txt`` in that folder lists each file with its size, SHA-256 digest and run, and the commit that wrote the
+folder with any files that differed from it. Take the files of one manifest together, because the top is built on
+the partition's abstract and timing views of the same pair of runs. Before it copies anything, ``make handoff``
+holds both abstracts to the floorplan and times both levels flat. In release run S6, on B9 and E7, both abstracts
+passed their checks and flat timing passed in both modes at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +66,7 @@ driver and you add your own.
 
 The top's netlist holds each partition as an instance of ``kvs_bank``. To time across both levels, read it with
 the partition's netlist and SPEF in all eight instances, as the flat timing summary does. *Flat timing summary
-(runs B9 and T27)* gives that summary as a table.
+(runs B9 and E7)* gives that summary as a table.
 
 The SDC files of both levels take the reference of each port delay from the sign-off command's SDC procedure
 (``at_mean_arrival``), which names the register clock pin nearest the mean clock arrival. Outside this
@@ -106,7 +110,7 @@ placement halo of 2 um around each partition, and the partition 2 um around each
      - Status
    * - R0
      - As built
-     - Signed off and analysed (T27)
+     - Signed off and analysed (E7)
    * - MX
      - Each pin stays on its edge at the mirrored height, and the layers keep their directions. The bump points
        of `Supply`_ mirror with the block.
@@ -137,7 +141,7 @@ the block. You reach it only at its pins and at the bump points of `Supply`_.
    * - M8, M9
      - Power mesh only, straps 1.6 um wide with each rail every 8 um
 
-Sign-off of T27 found no signal net above M7 and no supply wire above M9.
+Sign-off of E7 found no signal net above M7 and no supply wire above M9.
 
 
 Pins
@@ -271,7 +275,7 @@ The static IR limit of 3% per rail is split between the levels, because their dr
      - 2%
      - 1.47% (10.3 mV, in ``u_bank5``)
      - 1.33% (9.32 mV, in ``u_bank7``)
-     - T27
+     - E7
 
 The drop of the chip's grid, bumps and package comes on top of these figures.
 
@@ -284,17 +288,17 @@ The drop of the chip's grid, bumps and package comes on top of these figures.
      - Run
    * - Block power on the top bench's workload at TT, 0.7 V
      - 270.9 mW, of which 258.3 mW in the eight partitions
-     - T27
+     - E7
    * - Partition power on its own bench's workload (``random``, seed 1), which the top counts for each
        partition
      - 32.29 mW, of which 28.30 mW in its four SRAMs
      - B9
    * - Block current, 270.9 mW / 0.7 V
      - 0.39 A
-     - derived from T27
+     - derived from E7
    * - Current of one bump site, 0.39 A over the 90 sites of a rail
      - 4.3 mA
-     - derived from T27
+     - derived from E7
 
 Each SRAM counts its model's own power and 4 mW while accessed, and all 32 are counted as accessed. The power,
 the current and the IR drop therefore rest on that estimate and are pessimistic.
@@ -307,7 +311,7 @@ The block has two clocks, ``clk`` (943 ps) and ``pclk`` (10 ns), asynchronous to
 the ``shift`` mode. The ``clk`` tree starts at the west pin, runs a trunk along the spine band and drops to each
 partition's ``clk`` pin. The trunk runs in the middle of the cell row that holds the clock pin, between the via
 pads of the power grid on the row boundaries. The ``pclk`` tree stays local to the APB logic at the west end. The
-table gives the insertion delay from each clock pin to the registers, from the flow's clock reports of T27.
+table gives the insertion delay from each clock pin to the registers, from the flow's clock reports of E7.
 
 .. list-table::
    :header-rows: 1
@@ -324,23 +328,23 @@ table gives the insertion delay from each clock pin to the registers, from the f
      - 440.6 ps
      - 375.8 ps
    * - ``clk``
-     - Late arrival, least and most over 3,632 registers
+     - Late arrival, least and most over 3,633 registers
      - 580.7 to 608.1 ps
      - 457.7 to 483.8 ps
      - 387.5 to 411.2 ps
    * - ``pclk``
      - Mean, which the port budgets count from
-     - 98.3 ps
-     - 73.5 ps
-     - 59.4 ps
+     - 98.8 ps
+     - 73.9 ps
+     - 59.7 ps
    * - ``pclk``
-     - Late arrival, least and most over 110 registers
-     - 104.5 to 108.0 ps
-     - 77.6 to 80.4 ps
-     - 62.1 to 65.1 ps
+     - Late arrival, least and most over 114 registers
+     - 104.5 to 111.1 ps
+     - 77.5 to 82.9 ps
+     - 62.1 to 66.9 ps
 
-Sign-off of T27 reads the mean arrival of ``clk`` as 557.9, 445.0 and 380.4 ps, and of ``pclk`` as 99.1, 74.2
-and 60.1 ps, at SS, TT and FF. It holds the port registers of ``clk`` within 14.6 ps of their mean at SS (limit
+Sign-off of E7 reads the mean arrival of ``clk`` as 557.9, 445.1 and 380.4 ps, and of ``pclk`` as 99.5, 74.5
+and 60.3 ps, at SS, TT and FF. It holds the port registers of ``clk`` within 14.6 ps of their mean at SS (limit
 47.15 ps), and the worst clock-pin slew is 29.3 ps at TT (limit 60 ps).
 
 The port budgets count from the mean arrival at the block's port registers. Balance the block's ``clk`` pin as
@@ -351,12 +355,13 @@ each other, because the block synchronizes all crossings between them. The analy
 ``BUFx2_ASAP7_75t_R`` driving each clock pin.
 
 You need not treat the partitions separately. The top balances each partition's ``clk`` pin against the spine's
-registers of its column with the partition's insertion delay from its Liberty view, which T27 reads as 168.6 to
+registers of its column with the partition's insertion delay from its Liberty view, which E7 reads as 168.6 to
 172.2 ps at SS, 125.4 to 127.3 ps at TT and 102.9 to 104.1 ps at FF. It then delays the earlier of its four
 columns to the latest, so that paths between columns see little skew. The route stage repeats both steps on the
 global routes, whose delays foretell the routed clock within a few ps. Once routed, the ``clk`` pins of the eight
 partitions lie within 7.7 ps of each other at SS (440.3, 433.2, 435.1 and 437.8 ps in columns 0 to 3 of the lower
-row), and the spine registers of columns 2 and 3 are reached 9 to 17 ps after those of columns 0 and 1 (T27).
+row, E7). In T27 the spine registers of columns 2 and 3 are reached 9 to 17 ps after those of columns 0 and 1.
+This figure was not taken on E7, which rerouted no clock wire but the leaf nets of its five new flops.
 
 
 Resets
@@ -391,9 +396,9 @@ interface*, sections Clocks and resets, Core reset, Reset lengths and Initial cr
 The constraints time both reset inputs from their clock's source edge, without the tree's latency. An assertion
 of ``rst_n`` must reach the synchronizers and ready gates within 943 ps, and one of ``presetn`` within 10 ns.
 Neither input has a hold check. In the ``func`` mode ``rst_n`` reaches only the two flops of its synchronizer and
-the test-mode bypass gate, and the synchronizer's output holds ``wr_ready`` low. In the sign-off of T27 the
+the test-mode bypass gate, and the synchronizer's output holds ``wr_ready`` low. In the sign-off of E7 the
 recovery slack at the core reset synchronizer is +713.8 ps at SS. The worst path to ``wr_ready`` starts at the
-write ingress's ready register and has +112.0 ps of setup slack at SS against the ``wr_ready`` budget, so the path
+write ingress's ready register and has +110.2 ps of setup slack at SS against the ``wr_ready`` budget, so the path
 from the synchronizer's second flop has at least as much.
 
 
@@ -477,8 +482,8 @@ is 5% early and late.
      - see `Resets`_
      -
 
-The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B9 in T27, the
-worst path from or to a top port has +19.0 ps of setup at SS and +29.4 ps of hold at FF in the ``func`` mode.
+The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B9 in E7, the
+worst path from or to a top port has +19.3 ps of setup at SS and +28.6 ps of hold at FF in the ``func`` mode.
 
 The partition's constraints give the outside a share of the period, counted from the mean clock arrival at its
 pin registers: 65% for most pins, 72% for the write row and data and 79% for the read data. These are the shares
@@ -488,7 +493,7 @@ partition by a budget view at SS, and its hold repair by a hold budget view at S
 hold and least clock-to-output times are moved by the pin's hold slack at the partition's own budgets. The spine
 therefore gives each partition pin at least the least outside delay of the table below. Flat timing fails where
 the spare that the spine leaves a port group is negative, for setup at SS and for hold at SS and FF. In the flat
-timing of B9 in T27 the least setup spare at SS is +70.4 ps on ``wc_*``, +22.5 ps on ``rd_*`` and +106.5 ps on
+timing of B9 in E7 the least setup spare at SS is +70.4 ps on ``wc_*``, +22.4 ps on ``rd_*`` and +106.6 ps on
 ``scan_in``, and the least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF.
 
 .. list-table::
@@ -526,12 +531,13 @@ from the ``views`` constraints and the extracted wires of that corner. They leav
 routed timing of each level holds: the 28 ps setup uncertainty, the 8 ps hold uncertainty and the 5% OCV derate of
 the clock-to-output paths. ``make liberty-compare`` times each level's routed layout the way its views were
 written and compares every setup, hold, clock-to-output and least clock-to-output arc of every port at SS, TT and
-FF. It writes ``build/kvs/reports/liberty_compare.txt`` and ``build/kvs_bank/reports/liberty_compare.txt``, and it
-fails on a missing file, port, arc or table.
+FF. It writes ``build/kvs_eco/reports/liberty_compare.txt`` for the top and
+``build/kvs_bank/reports/liberty_compare.txt`` for the partition, and it fails on a missing file, port, arc or
+table.
 
-The figures below come from ``make handoff`` on the layouts of B9 and T27; release run S5 rebuilt those layouts and
-ran ``make handoff`` again. Each figure is the view's value less the routed value, the worst port of the level, and
-names that port.
+The figures below come from ``make handoff`` on the layouts of B9 and E7, which release run S6 rebuilt bit for
+bit before it ran ``make handoff`` again. Each figure is the view's value less the routed value, the worst port of
+the level, and names that port.
 
 .. list-table::
    :header-rows: 1
@@ -625,12 +631,13 @@ returns its input inverted.
      - Path
      - Flops
      - Output
-   * - 0 and 4
+   * - 0, 4 and 8
      - ``clk``
-     - A share of the spine and chains 0 and 1 of ``u_bank0`` (chain 0) or ``u_bank2`` (chain 4)
-     - 1,297
+     - A share of the spine and chains 0 and 1 of ``u_bank0`` (chain 0), ``u_bank2`` (chain 4) or ``u_bank4``
+       (chain 8)
+     - 1,297, 1,297 and 1,299
      - inverted
-   * - c = 1 to 3, 5 to 15
+   * - c = 1 to 3, 5 to 7, 9 to 15
      - ``clk``
      - A share of the spine and two chains of ``u_bankB`` with B = c div 2, first its chain 2 x (c mod 2) and
        then its chain 2 x (c mod 2) + 1
@@ -639,7 +646,7 @@ returns its input inverted.
    * - 16
      - ``pclk``
      - The ``pclk`` registers of the spine
-     - 108
+     - 112
      - true
    * - Partition 0 to 3
      - ``clk``
@@ -649,10 +656,13 @@ returns its input inverted.
 
 The ports of each ``clk`` chain stand at the end of the block nearer its partition, so chains 4 to 7 and 12 to 15
 (through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7``) enter and leave at the east edge, and all other
-test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T27 and B9. The scan
-shift simulation shifted through the 4 chains of B9 and the 17 chains of T27 in release run S5, and passed.
-The longest chain takes 1,298 shift cycles, which is 12.98 us at 10 ns. The ``shift`` mode met timing at 10 ns in
-T27 with +5,991.0 ps of setup at SS and +23.4 ps of hold at FF.
+test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T27 and B9 and from the
+ECO, which puts each new flop of revision 2 into the chain of the nearest bit of the same register (E7). Against
+release 1.1, chain 8 has one flop more and now returns its input inverted, and chain 16 has four more. The spare
+flops of the spine band stay outside the chains (section `Spare cells`_). The scan shift simulation shifted
+through the 4 chains of B9 and the 17 chains of E7 (20,879 flops) in release run S6, and passed.
+The longest chain takes 1,299 shift cycles, which is 12.99 us at 10 ns. The ``shift`` mode met timing at 10 ns in
+E7 with +5,734.3 ps of setup at SS and +23.2 ps of hold at FF.
 
 
 Changing the released top
@@ -701,7 +711,7 @@ clusters nearest the bridge hold it whole. The spare flops have their clocks tie
 on a clock leaf net they would load the tree and move the skew that the ECO must hold. The scan check lists them
 as spares with that reason. The partition has no spares.
 
-The map below is from the ECO's layout (``build/kvs_eco/reports/spare_map.txt``). Every named cell of the spine
+The map below is from the layout of E7 (``build/kvs_eco/reports/spare_map.txt``). Every named cell of the spine
 units lies within 110 um of a cluster, the farthest being a page-table register in the channel between the
 first two columns, 104.8 um from cluster 1. A unit's nearest cluster below is the one nearest its centre.
 
@@ -754,14 +764,14 @@ What was not run or rests on estimates
        Paths through an SRAM (B9), and the power, current and IR drop above, are estimates.
    * - SRAM layout
      - The kit has no SRAM layout. The GDS of both levels holds the SRAM cells empty, and DRC and LVS took them
-       as black boxes by their LEF pins (B9, T27). A real macro layout must replace them before chip-level DRC
+       as black boxes by their LEF pins (B9, E7). A real macro layout must replace them before chip-level DRC
        and LVS.
    * - TT not timed flat
      - Flat timing ran at SS and FF in both modes. At TT each level was timed alone by sign-off, with +78.3 ps
-       of setup in B9 and +158.9 ps in T27 (``func``).
+       of setup in B9 and +158.4 ps in E7 (``func``).
    * - Partitions timed as abstracts
-     - The top's sign-off (T27) times each partition by its Liberty view, which is written from the routed
-       partition in the ``func`` mode. Only the flat timing of B9 in T27 times the partitions from their netlist
+     - The top's sign-off (E7) times each partition by its Liberty view, which is written from the routed
+       partition in the ``func`` mode. Only the flat timing of B9 in E7 times the partitions from their netlist
        and SPEF. The top's LVS traced the partitions to their pins only, and the top's power counts each
        partition at the 32.29 mW of B9.
    * - Liberty views
@@ -769,23 +779,25 @@ What was not run or rests on estimates
        views). The comparison times each level alone, not inside the chip.
    * - Reset assertion
      - An assertion of ``rst_n`` reaches ``wr_ready`` through the asynchronous clear of the synchronizer's
-       flops. No figure on this page times that path against its 943 ps bound (T27).
+       flops. No figure on this page times that path against its 943 ps bound (E7).
    * - Extraction corners
      - The SPEF of SS, TT and FF come from one set of extraction rules and have the same wire capacitance
-       (133.0 pF in T27, 16.9 pF in B9). Only the cells differ between corners.
+       (133.6 pF in E7, 16.9 pF in B9). Only the cells differ between corners.
    * - DRC, LVS and antennas
-     - The DRC deck ran on 318 of the top's 1,586 windows (T27) and on 36 of the partition's 140 (B9). It left
-       517,192 markers at the top and 12,861 in the partition unjudged, in rules that stock blocks also break.
+     - The DRC deck ran on 318 of the top's 1,586 windows (E7) and on 36 of the partition's 140 (B9). It left
+       517,357 markers at the top and 12,861 in the partition unjudged, in rules that stock blocks also break.
        The kit has no LVS deck and no antenna rules. LVS traced metal to the cell pins without extracting
        devices, and no antenna check ran.
    * - Scan enable and capture
      - ``scan_en`` and ``test_mode`` are constant in each mode, and their switching is not timed. A capture
        cycle with ``test_mode`` at 1 is not a constrained mode either. ``scan_en`` reaches 3,738 scan flops,
-       16 clock gates and the eight partitions through 209 buffers in 25 levels (T27).
+       16 clock gates and the eight partitions through 209 buffers in 25 levels (T27). The ECO joins each of
+       its 5 new flops to the scan enable net of the neighbouring bit (E7), and the 24 spare scan flops have
+       their scan enable tied low.
    * - Power activity
-     - The activity comes from a simulation without cell delays and leaves glitch power out (B9, T27).
+     - The activity comes from a simulation without cell delays and leaves glitch power out (B9, E7).
    * - Orientation and halo
      - Only R0 was built and analysed, and no halo for the chip is set.
    * - Clean rebuild
-     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.1 with an empty build folder (run
-       S5) rebuilt B9 and T27. The protocol models are not part of that rebuild.
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.2 with an empty build folder (run
+       S6) rebuilt B9, T27 and E7 bit for bit. The protocol models are not part of that rebuild.

@@ -1118,3 +1118,38 @@ Measured on E7 (the flow's own timing and the whole sign-off of ``kvs_eco``):
    * - Sign-off setup and hold
      - +24.9 ps, +23.4 ps
      - +23.6 ps, +23.2 ps
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 5769b1e: revision 2 of the register map and the spare cells of the spine, with the layouts of
+partition run B9 and top run E7, the ECO on T27. Its release run is S6 (*Releases 1.0 to 1.2: the release runs*), a
+clean checkout of the commit with an empty build folder, on 8 cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``: layouts of both levels and the ECO, sign-off of each configuration, the project's own
+       scripts on both tops
+     - SIGNOFF PASS for ``kvs_bank`` (29 checks), ``kvs`` (30 checks) and ``kvs_eco`` (31 checks); own scripts
+       PASS
+     - 5,654 s (layouts 527 s, ``kvs_bank`` 289 s, ``kvs`` 1,553 s, ``kvs_eco`` 1,601 s, own
+       scripts 1,676 s)
+   * - ``make handoff``
+     - views of B9 and E7 and manifest written; abstract checks, Liberty comparison of both levels and flat timing
+       PASS
+     - 621 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks, nothing open
+     - 303 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 1,453 s
+   * - ``signoff run signoff/kvs_eco.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - 1,446 s
+
+The layouts that S6 rebuilt are those of runs B9, T27 and E7, bit for bit.

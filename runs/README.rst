@@ -7,8 +7,8 @@ setup uncertainty. Placed figures use ideal clocks and estimated parasitics, rou
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
 runs. runs/signoff.csv holds the figures of the whole sign-off runs B9 and T27, written by their ``--record``
 option, which later runs and releases compare with (B8 and T17 until release 1.0), and those of the ECO run E7
-(configuration ``kvs_eco``). flat_timing.rst is the flat timing summary per instance of the latest layouts of
-both levels, and release.rst records the release runs S2 to S5. eco_register_map.rst records the ECO runs E1 to E7.
+(configuration ``kvs_eco``). flat_timing.rst is the flat timing summary per instance of the released layouts
+B9 and E7, and release.rst records the release runs S2 to S6. eco_register_map.rst records the ECO runs E1 to E7.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +474,14 @@ both levels, and release.rst records the release runs S2 to S5. eco_register_map
      - 0 beyond stock markers
      - as E1
      - eco_register_map.rst
+   * - S6
+     - release 1.2: make signoff from a clean checkout of 5769b1e and an empty build folder
+     - whole sign-off of kvs_bank, kvs and kvs_eco and own scripts on both tops (PASS), make handoff, --release
+       on all three (PASS)
+     - +29.4 partition, +24.9 top, +23.6 ECO
+     - 0
+     - +14.5 partition, +23.4 top, +23.2 ECO (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B9, T27 and E7
+     - release.rst

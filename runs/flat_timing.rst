@@ -1,17 +1,18 @@
-========================================
-Flat timing summary (runs B9 and T27)
-========================================
+====================================
+Flat timing summary (runs B9 and E7)
+====================================
 
 This is the flat timing summary that is handed over with the GDS of both levels. ``make handoff`` runs
-``scripts/flat_timing.sh`` on the top's routed netlist of run T27 with the partition's routed netlist of run B9 in
-all eight instances, each with the flow's extracted parasitics of its level, under the top's constraints of each
-mode. The top's port budgets count from the spine register nearest the spine's mean clock arrival, as in the top's
-own sign-off. The table gives the worst slack in ps of every path that ends in, starts from or crosses into a
-region. Setup binds at SS and hold at FF, so the table shows those corners. Both modes pass at both corners.
+``scripts/flat_timing.sh`` on the top's routed netlist of run E7, the ECO of revision 2 of the register map on the
+top of run T27, with the partition's routed netlist of run B9 in all eight instances, each with the flow's
+extracted parasitics of its level, under the top's constraints of each mode. The top's port budgets count from the
+spine register nearest the spine's mean clock arrival, as in the top's own sign-off. The table gives the worst
+slack in ps of every path that ends in, starts from or crosses into a region. Setup binds at SS and hold at FF, so
+the table shows those corners. Both modes pass at both corners.
 
-The figures come from four runs of the script, one for each mode and corner, on the inputs that ``make handoff``
-times: the flow's netlists of B9 and T27 and their SPEF of each corner. The ``make handoff`` of release run S5
-wrote summary files equal to them, apart from the paths of the files read.
+The figures are those of the four flat summary files (``summary_MODE_CORNER.txt``) that ``make handoff`` wrote on
+B9 and E7, one for each mode and corner, from the flow's netlists of both levels and their SPEF of each corner.
+The ``make handoff`` of release run S6 wrote summary files equal to them, apart from the paths of the files read.
 
 .. list-table::
    :header-rows: 1
@@ -62,20 +63,22 @@ wrote summary files equal to them, apart from the paths of the files read.
      - +9176.8
      - +14.8
    * - spine registers
-     - +26.4
-     - +27.9
-     - +9083.4
-     - +27.9
+     - +26.3
+     - +27.5
+     - +9083.3
+     - +27.5
    * - top ports
-     - +19.0
-     - +29.4
-     - +5962.8
-     - +29.4
+     - +19.3
+     - +28.6
+     - +5693.6
+     - +28.6
 
 The worst setup path of the functional mode starts at a top port, from ``rreq_seq[2]`` into the read sequencer
-(+19.0 ps), and the worst inside the spine has +26.4 ps. Into and out of the partitions the worst is +70.7 ps, on
+(+19.3 ps), and the worst inside the spine has +26.3 ps. Into and out of the partitions the worst is +70.7 ps, on
 the read data of ``u_bank4`` at the west end, with ``u_bank0`` below it at +71.7 ps. The worst hold is +14.8 ps
-inside each instance, +27.9 ps in the spine and +29.4 ps at the top's ports.
+inside each instance, +27.5 ps in the spine and +28.6 ps at the top's ports. The worst setup path of the
+``shift`` mode runs from ``paddr[11]`` to ``u_apb_regs.rdata_reg[30]`` with +5,693.6 ps, where the worst port path
+of T27 had +5,962.8 ps.
 
 Each port group of the partition keeps its spine within the revised budgets. The spare time is the least flat
 slack of a pin less its slack in the partition alone at its own budgets, over the eight instances. The spare
@@ -90,9 +93,9 @@ each corner:
      - Spare hold, func, SS
      - Spare hold, func, FF
    * - ``rc_*``
-     - +428.8
+     - +428.4
      - +77.3
-     - +27.9
+     - +28.0
    * - ``wc_*``
      - +70.4
      - +116.4
@@ -102,7 +105,7 @@ each corner:
      - +69.7
      - +27.7
    * - ``rd_*``
-     - +22.5
+     - +22.4
      - +43.3
      - +26.0
    * - ``rst_n``
@@ -110,9 +113,9 @@ each corner:
      - +82.9
      - +39.1
    * - ``scan_in``
-     - +106.5
-     - +58.3
-     - +31.3
+     - +106.6
+     - +58.5
+     - +30.5
    * - ``scan_out``
      - +326.9
      - +67.4

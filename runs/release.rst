@@ -1,6 +1,6 @@
-=========================================
-Releases 1.0 and 1.1: the release runs
-=========================================
+=======================================
+Releases 1.0 to 1.2: the release runs
+=======================================
 
 Release 1.0 is commit 092597a. Three runs of ``make signoff`` led to it. Each started from a fresh clone of the
 repository at the commit named, in a folder of its own, on 8 cores (``SIGNOFF_CORES = 8``, ``THREADS = 4`` in the
@@ -230,3 +230,122 @@ give the same hold figures::
 
 Every setup spare at SS and every hold spare at SS and FF is at least 0, as the script now requires. The
 partitions' mean clk latency at SS lies between 568.0 and 577.0 ps.
+
+S6: the release run of release 1.2
+==================================
+
+Release 1.2 is commit 5769b1e. A fresh clone of it, with ``build`` linked to an empty folder, ran ``make
+signoff``, then ``make handoff HANDOFF_RUN="kvs_bank=S6 kvs=S6"`` beside ``signoff run signoff/NAME.toml
+--release`` for the partition, release 1.1's top and the ECO, one after the other, each in its own output folder.
+The work tree had no change before or after. A first start from a clone in a folder that had no locked limits
+beside it was stopped after the partition's sign-off, which reported its lock check as not applicable, and S6 was
+begun again from an empty build folder in a clone where the lock check compared the limits (PASS at all three
+configurations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Layouts of both levels, the partition's views, the ECO
+     - synthesis to GDS at both levels, then the ECO stage on the rebuilt top
+     - 527 s
+   * - Sign-off of ``kvs_bank``
+     - SIGNOFF PASS, 29 checks
+     - 289 s
+   * - Sign-off of ``kvs``
+     - SIGNOFF PASS, 30 checks
+     - 1,553 s
+   * - Sign-off of ``kvs_eco``
+     - SIGNOFF PASS, 31 checks, ``[frozen]`` against T27 among them
+     - 1,601 s
+   * - Own scripts on both tops
+     - scan shift, four-state reset check, SLVT share, flat timing, level checks: all PASS on release 1.1's top
+       and on the ECO's
+     - 1,676 s
+   * - ``make signoff`` in all
+     - exit 0
+     - 5,654 s
+   * - ``make handoff``
+     - views of B9 and E7; both abstracts held to the floorplan (PASS) and their two bad-input cases seen to
+       fail; both levels' Liberty compared with their routed timing at SS, TT and FF, and the comparison seen to
+       fail on its bad inputs; flat timing of both modes at SS and FF (PASS); manifest of 32 files, commit
+       5769b1e, tree clean
+     - 621 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks
+     - 303 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks
+     - 1,453 s
+   * - ``signoff run signoff/kvs_eco.toml --release``
+     - SIGNOFF PASS, 31 checks
+     - 1,446 s
+
+The whole of S6 ran from 06:07:47 to 08:35:23 UTC, 8,856 s. The layouts are those of partition run B9, top run
+T27 and ECO run E7, bit for bit: the DEF and netlists of all three, and the three synthesized netlists, have the
+same SHA-256 as in the runs whose whole sign-off wrote runs/signoff.csv (partition DEF ``4d3ccf7d9cd7``, netlist
+``61251ce8bbe7``; top DEF ``f8b7d1ea46ef``, netlist ``32ba4f89507b``; ECO DEF ``b38b042af696``, netlist
+``d5cb814ebb93``). Of the 32 files of the hand-off manifest, 30 have the same SHA-256 as those that ``make
+handoff`` wrote on B9 and E7 in the project's working build. The two GDS files differ, and a comparison of them
+record by record, with the dates of the library and structure records set aside, found every record equal
+(3,072,250 records in the partition, 20,380,309 at the top).
+
+Verdict lines, the same in ``make signoff`` and in the three release runs::
+
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kvs_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record checks compared the figures with runs/signoff.csv and passed (14 items in the partition, 20 at each
+top). The ECO's own run E7 wrote its rows of that file, so its record check was not applicable there and ran
+here for the first time. The ECO's frozen figures, from its sign-off::
+
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 15 changes
+    cells_added=337 cells_removed=15 cells_resized=0 cells_moved=0 nets_rerouted=132
+
+Figures of the sign-off runs::
+
+    kvs_bank: synth_cells=7174 die_area_um2=13756 cell_area_um2=1660.4 power_mw=32.292 period_ns=0.943
+              setup_slack_ns=0.0294 hold_slack_ns=0.014486 timed_endpoints=10724
+    kvs:      synth_cells=17750 die_area_um2=1.5311e+05 cell_area_um2=3745.2 power_mw=270.88 period_ns=0.943
+              setup_slack_ns=0.024918 hold_slack_ns=0.023378 timed_endpoints=20616
+    kvs_eco:  synth_cells=17673 die_area_um2=1.5311e+05 cell_area_um2=3784.6 power_mw=270.89 period_ns=0.943
+              setup_slack_ns=0.023575 hold_slack_ns=0.023235 timed_endpoints=20636
+              bench_read_latency_cycles=7 bench_read_beats_per_1024=1024 bench_page_cross_stall_cycles=0
+
+The project's own scripts::
+
+    scan shift: PASS: 4 chains of kvs_bank, 2142 flops, shifted 1200 cycles
+    scan shift: PASS: 17 chains of kvs, 20874 flops, shifted 2724 cycles
+    scan shift: PASS: 17 chains of kvs, 20879 flops, shifted 2726 cycles, 24 spare flops outside the chains
+    xcheck: PASS: kvs_bank, 4 outputs (rd_data, rd_valid, scan_out, wc_credit) as required after a 50 ns reset
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid,
+            rreq_credit, wr_ready) as required after a 50 ns reset, on each top
+    slvt share: PASS: 0 of 9947 standard cells are SLVT, 0.0% against at most 28%
+    slvt share: PASS: 0 of 28955 standard cells are SLVT, 0.0% against at most 28%
+    slvt share: PASS: 0 of 29277 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: func SS, FF and shift SS, FF: result PASS each, on each top
+    level checks: PASS (0 faults), on each top
+
+Flat timing of the released layout, B9 in E7, on the sign-off parasitics, worst over the eight instances, in ps,
+functional mode. The shift tables give the same hold figures::
+
+    group      dir     setup at SS                  hold at FF                    spare_su SS  spare_ho SS  spare_ho FF
+    rc_*       in      618.9 u_bank4/rc_row[2]       51.4 u_bank2/rc_valid           433.7         77.8         25.7
+    wc_*       in      175.9 u_bank4/wc_data[160]    75.7 u_bank5/wc_data[226]        71.9        110.9         38.3
+    wc_credit  out     346.0 u_bank3/wc_credit[0]    74.5 u_bank5/wc_credit[1]       171.9         65.0         25.7
+    rd_*       out      79.3 u_bank4/rd_data[403]    55.3 u_bank3/rd_data[388]        33.8         38.8         24.8
+    rst_n      in      596.3 u_bank6/rst_n           54.9 u_bank4/rst_n              448.6         79.9         37.4
+    scan_in    in      226.8 u_bank1/scan_in[0]      45.8 u_bank0/scan_in[2]         114.8         60.6         28.7
+    scan_out   out     492.9 u_bank2/scan_out[3]     69.5 u_bank5/scan_out[1]        338.8         57.9         25.3
+    worst setup 25.2 ps (SS), worst hold 14.5 ps (FF)
+
+Every setup spare at SS and every hold spare at SS and FF is at least 0. Release 1.1's top, timed the same way in
+the same run, gave the figures of S5. The ECO's stage reported the routed partition clock pins at 433.2 to 440.9 ps
+at SS, a spread of 7.7 ps against T27's 7.7 ps and its limit of 9.7 ps.
+
+Not run in S6: the protocol models (``make model``) and CI's early sign-off, which are not part of ``make
+signoff``; CI runs the latter on every landing.
