@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/bank_eco.mk
 
 SIGNOFF := signoff
 SIGNOFF_CORES := 8

@@ -1,0 +1,54 @@
+# Partition spare cell settings
+
+# Cluster centres, in um
+# Two clusters stand in the channels between the SRAM pairs, where the write buffer and the forwarding select
+# are placed, and two in the band above the SRAMs, where the read register and the control are. The band's
+# clusters stay 6 um below the rows of port buffers at the north edge.
+set spare_centres {
+  0 35.3 58.0
+  1 104.7 58.0
+  2 35.0 87.5
+  3 105.0 87.5
+}
+
+# Reach of a cluster
+# The least output limit of the spare gates is 23 fF (AOI21x1 at SS). Half of it is 11.5 fF, which about 69 um of
+# signal wire at 0.167 fF/um takes, so a cell within 60 um of a cluster can be reached by a metal-only fix
+# without a repeater.
+set spare_reach 60.0
+
+# Contents of one cluster, as cell and count
+set spare_flops {
+  SDFHx1_ASAP7_75t_R 3
+}
+set spare_gates {
+  ICGx1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 6
+  NAND2x1_ASAP7_75t_R 5
+  NOR2x1_ASAP7_75t_R 6
+  AOI21x1_ASAP7_75t_R 2
+  OAI21x1_ASAP7_75t_R 4
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 3
+  AO22x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 2
+}
+
+# Tie cell of each cluster
+# Liberty gives the tie cell no fanout or capacitance limit and the constraints set none, so one tie cell holds
+# every input of its cluster low, the clock pins of the flops and the clock gate included.
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+
+# Free area around each centre
+# A square window about the centre must have spare_free_ratio times the cluster's area free of cells and of the
+# start's M1 and M2 wires. Where it has not, the centre moves by one window at a time, at most spare_slide um.
+set spare_window 8.0
+set spare_free_ratio 3.0
+set spare_slide 16.0
+
+# Clearance of the grid's via columns, in um on each side of an M5 strap pair
+set strap_clearance 0.2
+
+# Least distance of a spare cell from an SRAM and from a port buffer, in um
+set sram_clearance 4.0
+set port_buffer_clearance 3.0
