@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/bank_eco.mk
+include flow/bank_sizing.mk
 
 SIGNOFF := signoff
 SIGNOFF_CORES := 8
@@ -19,10 +20,13 @@ model:
 	bash model/run_models.sh
 
 # Testbench on the RTL at both levels
+# The spared configurations take the RTL and bench of kvs_bank and kvs_eco, so their runs check lock and design.
 bench: eco-sources
 	$(SIGNOFF) run signoff/kvs_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank-bench
 	$(SIGNOFF) run signoff/kvs.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-bench
 	$(SIGNOFF) run signoff/kvs_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco-bench
+	$(SIGNOFF) run signoff/kvs_bank_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank_spares-design
+	$(SIGNOFF) run signoff/kvs_eco_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco_spares-design
 
 # Mutants of the RTL at both levels
 mutants: eco-sources
@@ -49,18 +53,26 @@ early: $(BANK)/place.odb $(TOP)/synth.v $(ECO)/synth.v
 # Everything CI runs on a landing
 ci: bench mutants coverage ci-place early mutant-proof
 
-# Every level from a clean checkout to GDS, then the sign-off of each level and the project's own checks
+# Every level from a clean checkout to GDS, then the sign-off of each configuration and the project's own checks
+# Releases 1.1 (kvs_bank, kvs), 1.2 (kvs_eco, on B9) and 1.3 (kvs_bank_spares, kvs_eco_spares) are signed off.
 # The partition's whole run goes to its default folder, where the top's levels check reads it.
 signoff: signoff-levels own-checks
 
-signoff-levels: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(TOP)/final.gds eco-sources eco-layout
+signoff-levels: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(TOP)/final.gds eco-sources eco-layout spares-layout
 	$(SIGNOFF) run signoff/kvs_bank.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_eco.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kvs_bank_spares.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kvs_eco_spares.toml -j $(SIGNOFF_CORES)
 
 # Scan shift through every chain, the four-state reset check, SLVT share, flat timing and the floorplan targets
+# The three releases' pairs are checked side by side, each pair's lines kept together in the log.
 MACRO_MODEL := model/fakeram_256x128.v
 own-checks: signoff-levels
+	$(MAKE) --no-print-directory -j3 --output-sync=target own-checks-1.1 own-checks-1.2 own-checks-1.3
+
+# Release 1.1: B9 and T27
+own-checks-1.1:
 	python3 scripts/scan_shift.py --netlist $(BANK)/final.v --macro-model $(MACRO_MODEL)
 	python3 scripts/scan_shift.py --netlist $(TOP)/final.v --partition $(BANK)/final.v --macro-model $(MACRO_MODEL)
 	python3 tools/xcheck/xcheck.py --netlist $(BANK)/final.v --macro-model $(MACRO_MODEL)
@@ -69,6 +81,9 @@ own-checks: signoff-levels
 	python3 scripts/slvt_share.py --def $(TOP)/final.def
 	TOP_RUN=build/signoff/kvs BANK_RUN=build/signoff/kvs_bank bash scripts/flat_timing.sh
 	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank --top-run build/signoff/kvs
+
+# Release 1.2: E7 with B9
+own-checks-1.2:
 	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --partition $(BANK)/final.v --macro-model $(MACRO_MODEL) \
 	  --work $(ECO)/scan_shift $(ECO_SPARE_FLOPS)
 	python3 tools/xcheck/xcheck.py --netlist $(ECO)/final.v --partition $(BANK)/final.v --macro-model $(MACRO_MODEL) \
@@ -76,6 +91,23 @@ own-checks: signoff-levels
 	python3 scripts/slvt_share.py --def $(ECO)/final.def
 	TOP_RUN=build/signoff/kvs_eco BANK_RUN=build/signoff/kvs_bank FLAT_OUT=build/flat_timing_eco bash scripts/flat_timing.sh
 	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank --top-run build/signoff/kvs_eco
+
+# Release 1.3: E7 with the spared partition
+own-checks-1.3:
+	python3 scripts/scan_shift.py --netlist $(SPARED)/final.v --macro-model $(MACRO_MODEL) --work $(SPARED)/scan_shift \
+	  $(ECO_SPARE_FLOPS)
+	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --partition $(SPARED)/final.v --macro-model $(MACRO_MODEL) \
+	  --work $(SPARED_TOP)/scan_shift $(ECO_SPARE_FLOPS)
+	python3 tools/xcheck/xcheck.py --netlist $(SPARED)/final.v --macro-model $(MACRO_MODEL) --work $(SPARED)/xcheck
+	python3 tools/xcheck/xcheck.py --netlist $(ECO)/final.v --partition $(SPARED)/final.v --macro-model $(MACRO_MODEL) \
+	  --work $(SPARED_TOP)/xcheck
+	python3 scripts/slvt_share.py --def $(SPARED)/final.def
+	TOP_RUN=build/signoff/kvs_eco_spares BANK_RUN=build/signoff/kvs_bank_spares FLAT_OUT=build/flat_timing_spares \
+	  bash scripts/flat_timing.sh
+	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank_spares --top-run build/signoff/kvs_eco_spares
+	$(MAKE) --no-print-directory test-bank-spares-check
+
+.PHONY: own-checks-1.1 own-checks-1.2 own-checks-1.3
 
 clean:
 	rm -rf build/*

@@ -146,6 +146,13 @@ $(SPARED_REPORTS)/compare.txt: $(SPARED_STAMPS)/compare.hash
 
 bank-spares-compare: $(SPARED_REPORTS)/compare.txt
 
+# The checks against B9 must refuse a moved start cell, a port 0.6 ps off, a widened obstruction and a timing
+# model arc 0.6 ps off
+test-bank-spares-check: $(SPARED_REPORTS)/compare.txt
+	python3 tests/cases/bank_spares_check.py --start $(BANK) --spared $(SPARED) --out $(SPARED)/tests
+
+.PHONY: test-bank-spares-check
+
 # Everything of the spared partition: layout, stream, views, final timing and the comparison with B9
 bank-spares-layout: $(SPARED)/final.gds $(SPARED_VIEWS)/kvs_bank.lef $(SPARED_REPORTS)/final.summary \
   $(SPARED_REPORTS)/compare.txt

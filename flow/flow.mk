@@ -426,13 +426,16 @@ top-layout: $(TOP)/final.gds $(TOP_REPORTS)/final.summary
 .PHONY: top-cts top-route top-final top-gds top-layout
 
 # Abstract and timing models of the top, one corner a session
-# Each corner times the partition by its own view and reads the wires that the final timing extracted. The
-# top that is handed over is the ECO of release 1.2 on the routed top of release 1.1.
-HANDOFF_TOP := $(ECO)
+# Each corner times the partition by its own view and reads the wires that the final timing extracted. Release
+# 1.3 hands over the spared partition and the top E7 of release 1.2 with it (flow/bank_eco.mk).
+HANDOFF_BANK := build/kvs_bank_spares
+HANDOFF_TOP := build/kvs_eco_spares
+HANDOFF_VIEWS := $(HANDOFF_BANK)/views
 TOP_VIEWS := $(HANDOFF_TOP)/views
-TOP_VIEWS_ENV = $(TOP_ENV) PARTITION_VIEWS=$(PARTITION_VIEWS) BUILD_DIR=$(HANDOFF_TOP)
+TOP_VIEWS_ENV = $(TOP_ENV) PARTITION_VIEWS=$(HANDOFF_VIEWS) MACRO_LEFS=$(HANDOFF_VIEWS)/kvs_bank.lef BUILD_DIR=$(HANDOFF_TOP)
 TOP_FINAL_SPEFS := $(foreach corner,$(CORNERS),$(HANDOFF_TOP)/final_$(corner)_func.spef)
-TOP_VIEWS_INPUTS := $(HANDOFF_TOP)/final.odb $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_CORNER_LIBS) \
+TOP_VIEWS_INPUTS := $(HANDOFF_TOP)/final.odb $(TOP_SDC) $(TOP_COMMON) $(HANDOFF_VIEWS)/kvs_bank.lef \
+  $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/kvs_bank_$(corner).lib) \
   flow/common/views_sdc.tcl flow/kvs/final_views.tcl
 $(HANDOFF_TOP)/stamps/views.hash: $(TOP_VIEWS_INPUTS) $(HANDOFF_TOP)/reports/final.summary FORCE
 	$(call content_stamp,$(TOP_VIEWS_INPUTS) $(TOP_FINAL_SPEFS),$(TOP_VIEWS_ENV) $(CORNERS))
@@ -440,7 +443,7 @@ $(HANDOFF_TOP)/stamps/views.hash: $(TOP_VIEWS_INPUTS) $(HANDOFF_TOP)/reports/fin
 $(TOP_VIEWS)/kvs.lef: $(HANDOFF_TOP)/stamps/views.hash
 	@for corner in $(CORNERS); do \
 	  echo "views: kvs at $$corner from final.odb"; \
-	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(PARTITION_VIEWS)/kvs_bank_$$corner.lib \
+	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(HANDOFF_VIEWS)/kvs_bank_$$corner.lib \
 	    $(PNR) flow/kvs/final_views.tcl > $(HANDOFF_TOP)/logs/views_$$corner.log 2>&1 \
 	    || { tail -40 $(HANDOFF_TOP)/logs/views_$$corner.log; echo "FAIL: see $(HANDOFF_TOP)/logs/views_$$corner.log"; exit 1; }; \
 	  grep -h "^views:" $(HANDOFF_TOP)/logs/views_$$corner.log; \
@@ -459,20 +462,20 @@ HANDOFF_FLAT_RUNS := func:SS func:FF shift:SS shift:FF
 .PHONY: top-views check-abstract test-check-abstract liberty-compare handoff
 
 # Abstracts against the floorplan: outline, pin sides and layers, obstructions, supply pins
-check-abstract: $(BANK)/views/kvs_bank.lef $(TOP_VIEWS)/kvs.lef
-	python3 scripts/check_abstract.py --lef $(BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl
+check-abstract: $(HANDOFF_BANK)/views/kvs_bank.lef $(TOP_VIEWS)/kvs.lef
+	python3 scripts/check_abstract.py --lef $(HANDOFF_BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl
 	python3 scripts/check_abstract.py --lef $(TOP_VIEWS)/kvs.lef --settings flow/kvs/settings.tcl --floorplan-def $(TOP)/floorplan.def
 
 # The check must refuse a partition abstract with a pin on the south edge or an open obstruction
-test-check-abstract: $(BANK)/views/kvs_bank.lef
-	python3 tests/cases/abstract_pin_south.py --lef $(BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl \
-	  --out $(BANK)/tests
+test-check-abstract: $(HANDOFF_BANK)/views/kvs_bank.lef
+	python3 tests/cases/abstract_pin_south.py --lef $(HANDOFF_BANK)/views/kvs_bank.lef --settings flow/kvs_bank/settings.tcl \
+	  --out $(HANDOFF_BANK)/tests
 
 # Top timing models against the routed port timing, one corner a session, after the partition's
 liberty-compare: $(TOP_VIEWS)/kvs.lef bank-liberty-compare
 	@for corner in $(CORNERS); do \
 	  echo "port timing: kvs at $$corner"; \
-	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(PARTITION_VIEWS)/kvs_bank_$$corner.lib DESIGN=kvs \
+	  env $(TOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(HANDOFF_VIEWS)/kvs_bank_$$corner.lib DESIGN=kvs \
 	    VIEWS_SDC=$(TOP_VIEWS)/kvs.views.sdc VIEWS_SPEF=$(HANDOFF_TOP)/final_$${corner}_func.spef \
 	    PORT_TIMING=$(HANDOFF_TOP)/reports/port_timing_$$corner.tsv \
 	    $(PNR) scripts/liberty_compare.tcl > $(HANDOFF_TOP)/logs/port_timing_$$corner.log 2>&1 \
@@ -483,35 +486,35 @@ liberty-compare: $(TOP_VIEWS)/kvs.lef bank-liberty-compare
 	  --routed $(HANDOFF_TOP)/reports --sdc $(TOP_SDC) --corners $(CORNERS) --out $(HANDOFF_TOP)/reports/liberty_compare.txt
 
 # Partition timing models against its own routed port timing, on the wires that its views were timed on
-bank-liberty-compare: $(BANK)/views/kvs_bank.lef
+bank-liberty-compare: $(HANDOFF_BANK)/views/kvs_bank.lef
 	@for corner in $(CORNERS); do \
 	  echo "port timing: kvs_bank at $$corner"; \
-	  env $(BANK_ENV) CORNER=$$corner DESIGN=kvs_bank VIEWS_SDC=$(BANK)/views/kvs_bank.views.sdc \
-	    VIEWS_SPEF=$(BANK)/views/kvs_bank_$$corner.spef PORT_TIMING=$(BANK_REPORTS)/port_timing_$$corner.tsv \
-	    $(PNR) scripts/liberty_compare.tcl > $(BANK_LOGS)/port_timing_$$corner.log 2>&1 \
-	    || { tail -40 $(BANK_LOGS)/port_timing_$$corner.log; echo "FAIL: see $(BANK_LOGS)/port_timing_$$corner.log"; exit 1; }; \
-	  grep -h "^port timing:" $(BANK_LOGS)/port_timing_$$corner.log; \
+	  env $(BANK_ENV) BUILD_DIR=$(HANDOFF_BANK) CORNER=$$corner DESIGN=kvs_bank VIEWS_SDC=$(HANDOFF_BANK)/views/kvs_bank.views.sdc \
+	    VIEWS_SPEF=$(HANDOFF_BANK)/views/kvs_bank_$$corner.spef PORT_TIMING=$(HANDOFF_BANK)/reports/port_timing_$$corner.tsv \
+	    $(PNR) scripts/liberty_compare.tcl > $(HANDOFF_BANK)/logs/port_timing_$$corner.log 2>&1 \
+	    || { tail -40 $(HANDOFF_BANK)/logs/port_timing_$$corner.log; echo "FAIL: see $(HANDOFF_BANK)/logs/port_timing_$$corner.log"; exit 1; }; \
+	  grep -h "^port timing:" $(HANDOFF_BANK)/logs/port_timing_$$corner.log; \
 	done
-	python3 scripts/liberty_compare.py --design kvs_bank --views $(BANK)/views --lef $(BANK)/views/kvs_bank.lef \
-	  --routed $(BANK_REPORTS) --sdc $(BANK_SDC) --corners $(CORNERS) --out $(BANK_REPORTS)/liberty_compare.txt
+	python3 scripts/liberty_compare.py --design kvs_bank --views $(HANDOFF_BANK)/views --lef $(HANDOFF_BANK)/views/kvs_bank.lef \
+	  --routed $(HANDOFF_BANK)/reports --sdc $(BANK_SDC) --corners $(CORNERS) --out $(HANDOFF_BANK)/reports/liberty_compare.txt
 
 # The comparison must refuse a fast partition view without a hold table, a hold arc or a least clock-to-output
 # arc, and routed port timing with a line cut short
 test-liberty-compare: bank-liberty-compare
-	python3 tests/cases/liberty_compare_hold.py --views $(BANK)/views --routed $(BANK_REPORTS) \
-	  --lef $(BANK)/views/kvs_bank.lef --sdc $(BANK_SDC) --corner FF --out $(BANK)/tests
+	python3 tests/cases/liberty_compare_hold.py --views $(HANDOFF_BANK)/views --routed $(HANDOFF_BANK)/reports \
+	  --lef $(HANDOFF_BANK)/views/kvs_bank.lef --sdc $(BANK_SDC) --corner FF --out $(HANDOFF_BANK)/tests
 
 .PHONY: bank-liberty-compare test-liberty-compare
 
 # Flat timing per instance on the flow's own netlists and extracted wires
 # The timing script takes one top and one partition parasitics file a call, so each corner is a call of its own.
-HANDOFF_FLAT_INPUTS := $(HANDOFF_TOP)/final.v $(BANK)/final.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(BANK_SDC) $(BANK_SHIFT_SDC) \
+HANDOFF_FLAT_INPUTS := $(HANDOFF_TOP)/final.v $(HANDOFF_BANK)/final.v $(TOP_SDC) $(TOP_SHIFT_SDC) $(BANK_SDC) $(BANK_SHIFT_SDC) \
   scripts/flat_timing.sh scripts/flat_timing.tcl
 HANDOFF_FLAT_SPEFS := $(foreach run,$(HANDOFF_FLAT_RUNS),\
   $(HANDOFF_TOP)/final_$(word 2,$(subst :, ,$(run)))_$(word 1,$(subst :, ,$(run))).spef) \
-  $(foreach corner,$(CORNERS),$(BANK)/final_$(corner).spef)
-$(HANDOFF_FLAT)/stamps/flat.hash: $(HANDOFF_TOP)/final.odb $(BANK)/final.odb $(HANDOFF_TOP)/reports/final.summary \
-  $(BANK_REPORTS)/final.summary FORCE
+  $(foreach corner,$(CORNERS),$(HANDOFF_BANK)/final_$(corner).spef)
+$(HANDOFF_FLAT)/stamps/flat.hash: $(HANDOFF_TOP)/final.odb $(HANDOFF_BANK)/final.odb $(HANDOFF_TOP)/reports/final.summary \
+  $(HANDOFF_BANK)/reports/final.summary FORCE
 	$(call content_stamp,$(HANDOFF_FLAT_INPUTS) $(HANDOFF_FLAT_SPEFS),$(HANDOFF_FLAT_RUNS) $(PLATFORM_DIR) $(THREADS))
 
 # Every run goes ahead after a failure, and the target fails at the end.
@@ -522,8 +525,8 @@ $(HANDOFF_FLAT)/flat.done: $(HANDOFF_FLAT)/stamps/flat.hash
 	  mode=$${run%%:*}; corner=$${run##*:}; log=$(HANDOFF_FLAT)/flat_$${mode}_$$corner.log; \
 	  echo "flat timing: kvs in $$mode mode at $$corner"; \
 	  env MODES=$$mode CORNERS=$$corner FLAT_OUT=$(HANDOFF_FLAT) FLAT_THREADS=$(THREADS) \
-	    FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM TOP_NETLIST=$(HANDOFF_TOP)/final.v BANK_NETLIST=$(BANK)/final.v \
-	    TOP_SPEF=$(HANDOFF_TOP)/final_$${corner}_$$mode.spef BANK_SPEF=$(BANK)/final_$$corner.spef \
+	    FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM TOP_NETLIST=$(HANDOFF_TOP)/final.v BANK_NETLIST=$(HANDOFF_BANK)/final.v \
+	    TOP_SPEF=$(HANDOFF_TOP)/final_$${corner}_$$mode.spef BANK_SPEF=$(HANDOFF_BANK)/final_$$corner.spef \
 	    bash scripts/flat_timing.sh > $$log 2>&1 || failed="$$failed $$run"; \
 	  grep -h "^flat timing: .* took\|^worst setup\|^result\|^flat timing: PASS\|^flat timing: FAIL" $$log; \
 	done; \
@@ -531,8 +534,8 @@ $(HANDOFF_FLAT)/flat.done: $(HANDOFF_FLAT)/stamps/flat.hash
 	@touch $@
 
 # Every handed-over view of both levels, the checks and the manifest
-handoff: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(BANK_REPORTS)/final.summary $(HANDOFF_TOP)/final.gds \
+handoff: $(HANDOFF_BANK)/final.gds $(HANDOFF_BANK)/views/kvs_bank.lef $(HANDOFF_BANK)/reports/final.summary $(HANDOFF_TOP)/final.gds \
   $(HANDOFF_TOP)/reports/final.summary $(TOP_VIEWS)/kvs.lef check-abstract test-check-abstract liberty-compare test-liberty-compare \
   $(HANDOFF_FLAT)/flat.done
-	python3 scripts/handoff.py --out $(HANDOFF) --bank $(BANK) --top $(HANDOFF_TOP) --flat $(HANDOFF_FLAT) \
+	python3 scripts/handoff.py --out $(HANDOFF) --bank $(HANDOFF_BANK) --top $(HANDOFF_TOP) --flat $(HANDOFF_FLAT) \
 	  --corners $(CORNERS) --flat-runs $(HANDOFF_FLAT_RUNS) --run "$(HANDOFF_RUN)"

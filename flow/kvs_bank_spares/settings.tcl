@@ -18,18 +18,23 @@ set spare_centres {
 set spare_reach 60.0
 
 # Contents of one cluster, as cell and count
+# Four sizing changes of the partition's control logic, synthesized onto the spare types alone and cut at the nets
+# of B9 (make bank-spare-sizing), take at most 170 cells (the held half-0 drain: 169 gates and 1 flop). The
+# largest count of each type over the four cases is 42 INVx1, 28 NAND2x1, 31 NOR2x1, 25 AOI21x1, 15 OAI21x1,
+# 12 AOI22x1, 26 OAI22x1 and 2 flops. The four clusters together hold each of these with at least 12% margin, so
+# the largest change fits into the set. The kit has no 2:1 mux, so AO22x1 with one of the inverters stands in.
 set spare_flops {
-  SDFHx1_ASAP7_75t_R 3
+  SDFHx1_ASAP7_75t_R 2
 }
 set spare_gates {
   ICGx1_ASAP7_75t_R 1
-  INVx1_ASAP7_75t_R 6
-  NAND2x1_ASAP7_75t_R 5
-  NOR2x1_ASAP7_75t_R 6
-  AOI21x1_ASAP7_75t_R 2
-  OAI21x1_ASAP7_75t_R 4
-  AOI22x1_ASAP7_75t_R 2
-  OAI22x1_ASAP7_75t_R 3
+  INVx1_ASAP7_75t_R 12
+  NAND2x1_ASAP7_75t_R 8
+  NOR2x1_ASAP7_75t_R 9
+  AOI21x1_ASAP7_75t_R 7
+  OAI21x1_ASAP7_75t_R 5
+  AOI22x1_ASAP7_75t_R 4
+  OAI22x1_ASAP7_75t_R 8
   AO22x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 2
 }
@@ -42,9 +47,9 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 # Free area around each centre
 # A square window about the centre must have spare_free_ratio times the cluster's area free of cells and of the
 # start's M1 and M2 wires. Where it has not, the centre moves by one window at a time, at most spare_slide um.
-set spare_window 8.0
+set spare_window 10.0
 set spare_free_ratio 3.0
-set spare_slide 16.0
+set spare_slide 20.0
 
 # Clearance of the grid's via columns, in um on each side of an M5 strap pair
 set strap_clearance 0.2
