@@ -1,14 +1,16 @@
 # Partition spare cell settings
 
 # Cluster centres, in um
-# Two clusters stand in the channels between the SRAM pairs, where the write buffer and the forwarding select
-# are placed, and two in the band above the SRAMs, where the read register and the control are. The band's
-# clusters stay 6 um below the rows of port buffers at the north edge.
+# Two clusters stand in the channels between the SRAM pairs, where the write buffer entries are placed, and three
+# in the band above the SRAMs: one at its middle, with the pointers, the credit count, the command register and
+# the forwarding select, and one at each end, with the read register. The middle one stands in the 3 um between
+# the clearances of the SRAMs below and of the port buffers at the north edge.
 set spare_centres {
   0 35.3 58.0
   1 104.7 58.0
-  2 35.0 87.5
-  3 105.0 87.5
+  2 25.0 87.5
+  3 70.0 90.0
+  4 115.0 87.5
 }
 
 # Reach of a cluster
@@ -21,20 +23,20 @@ set spare_reach 60.0
 # Four sizing changes of the partition's control logic, synthesized onto the spare types alone and cut at the nets
 # of B9 (make bank-spare-sizing), take at most 170 cells (the held half-0 drain: 169 gates and 1 flop). The
 # largest count of each type over the four cases is 42 INVx1, 28 NAND2x1, 31 NOR2x1, 25 AOI21x1, 15 OAI21x1,
-# 12 AOI22x1, 26 OAI22x1 and 2 flops. The four clusters together hold each of these with at least 12% margin, so
+# 12 AOI22x1, 26 OAI22x1 and 2 flops. The five clusters together hold each of these with at least 13% margin, so
 # the largest change fits into the set. The kit has no 2:1 mux, so AO22x1 with one of the inverters stands in.
 set spare_flops {
   SDFHx1_ASAP7_75t_R 2
 }
 set spare_gates {
   ICGx1_ASAP7_75t_R 1
-  INVx1_ASAP7_75t_R 12
-  NAND2x1_ASAP7_75t_R 8
-  NOR2x1_ASAP7_75t_R 9
-  AOI21x1_ASAP7_75t_R 7
-  OAI21x1_ASAP7_75t_R 5
-  AOI22x1_ASAP7_75t_R 4
-  OAI22x1_ASAP7_75t_R 8
+  INVx1_ASAP7_75t_R 10
+  NAND2x1_ASAP7_75t_R 7
+  NOR2x1_ASAP7_75t_R 7
+  AOI21x1_ASAP7_75t_R 6
+  OAI21x1_ASAP7_75t_R 4
+  AOI22x1_ASAP7_75t_R 3
+  OAI22x1_ASAP7_75t_R 6
   AO22x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 2
 }

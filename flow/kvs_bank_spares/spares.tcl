@@ -67,6 +67,23 @@ foreach net [$block getNets] {
 }
 if {![llength $strap_columns]} { error "spares: no M5 strap of the grid found" }
 foreach column $strap_columns { take {*}$column }
+
+# Keep the clearances around the SRAMs and the port buffers at the pin edge
+set guarded {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend guarded [list [$inst getName] [$inst getBBox] [expr {round($sram_clearance * $dbu)}]]
+  } elseif {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    lappend guarded [list [$inst getName] [$inst getBBox] [expr {round($port_buffer_clearance * $dbu)}]]
+  }
+}
+set guard_zones {}
+foreach item $guarded {
+  lassign $item name box distance
+  lappend guard_zones [list [expr {[$box xMin] - $distance}] [expr {[$box yMin] - $distance}] \
+    [expr {[$box xMax] + $distance}] [expr {[$box yMax] + $distance}]]
+}
+foreach zone $guard_zones { take {*}$zone }
 puts "spares: [llength $wire_covered_stretches] row stretches under start wires, [llength $strap_columns] strap columns"
 
 # Measure the free row length of the rows inside a window
@@ -209,11 +226,11 @@ global_connect
 set_dont_touch [get_cells $gate_names]
 set_dont_touch [get_nets $tie_nets]
 
-# Place the spares with every start cell locked, off the start's wires and the via columns
+# Place the spares with every start cell locked, off the start's wires, the via columns and the clearances
 # Under a held M1 or M2 wire the router finds no access to a new cell's pins (DRT-0073).
 dict for {name record} $start_cells { [$block findInst $name] setPlacementStatus LOCKED }
 set blockages {}
-foreach box [concat $wire_covered_stretches $strap_columns] {
+foreach box [concat $wire_covered_stretches $strap_columns $guard_zones] {
   lassign $box x0 y0 x1 y1
   set near 0
   foreach centre $centres {
@@ -242,14 +259,6 @@ puts "spares: every start cell kept its place, orientation and type"
 
 # Check the clearance of every spare from the SRAMs and the port buffers
 set spare_names [concat $flop_names $gate_names]
-set guarded {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend guarded [list [$inst getName] [$inst getBBox] [expr {round($sram_clearance * $dbu)}]]
-  } elseif {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-    lappend guarded [list [$inst getName] [$inst getBBox] [expr {round($port_buffer_clearance * $dbu)}]]
-  }
-}
 set spare_cells {}
 foreach name $spare_names {
   set inst [$block findInst $name]

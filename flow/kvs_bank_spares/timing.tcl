@@ -33,10 +33,11 @@ foreach pin [all_registers -clock_pins] {
 }
 if {!$clock_pins} { error "timing: no clocked register pin" }
 
-# Write every port's worst setup and hold slack and each output's latest and least arrival
-# Clock reconvergence pessimism is left out of the port paths: the constraints take each port budget from the
-# register nearest the mean clock arrival, and a change of a hundredth of a ps in that mean can choose another
-# register, whose common clock path with the port's register differs by several ps.
+# Write every input's setup and hold arc and every output's latest and least arrival
+# An input's arc is its required time less its arrival at the port, which leaves out the port budget's
+# reference register. The constraints take that register as the one nearest the mean clock arrival, and a change
+# of a hundredth of a ps in the mean, as new wires beside a clock net give, can choose another register. Clock
+# reconvergence pessimism is left out of the port paths for the same reason.
 sta::set_crpr_enabled 0
 set clock_ports [lmap source [get_property [lindex [all_clocks] 0] sources] { get_full_name $source }]
 set port_rows 0
@@ -54,8 +55,17 @@ foreach port [get_ports *] {
     }
     if {![llength $ends]} continue
     set end [lindex $ends 0]
-    puts $out [format "port_%s %s\t%.3f" $name_side $name [sta::time_sta_ui [$end slack]]]
-    if {$direction eq "output"} {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$direction eq "input"} {
+      set port_pin [sta::get_port_pin_error pin $name]
+      set arrivals [lmap edge {rise fall} { get_property $port_pin arrival_${side}_$edge }]
+      if {$side eq "max"} {
+        set arc [expr {[tcl::mathfunc::max {*}$arrivals] + $slack}]
+      } else {
+        set arc [expr {[tcl::mathfunc::min {*}$arrivals] - $slack}]
+      }
+      puts $out [format "port_%s %s\t%.3f" $name_side $name $arc]
+    } else {
       puts $out [format "port_arrival_%s %s\t%.3f" $side $name [sta::time_sta_ui [$end data_arrival_time]]]
     }
     incr port_rows
