@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before any design work, and the f
 *Sohar-KVS plan* and *Sohar-KVS interface*. Rows DR-1 to DR-12 come from the review of the plan, and rows R2-1 to
 R2-5 from a second review of the interface. Row MT-1 works through the one top mutant that the mutant analysis
 cannot catch, in the reset synchronizer's bypass cells. Rows RM2 and ECO-1 to ECO-8 come from the review of
-revision 2 of the register map, which release 1.2 makes by an ECO on the routed top of release 1.1. No
-requirement was eased. In the last column a name such as
+revision 2 of the register map, which release 1.2 makes by an ECO on the routed top of release 1.1, and rows SP-1
+and SP-2 from the review of the partition's spare cells, which release 1.3 adds by an ECO on the routed partition
+B9. No requirement was eased. In the last column a name such as
 ``errors`` is a run of the top-level testbench (``+test=errors``), B1 and B2 are layout runs of the partition, and
 the two Murphi models are the message model and the pipeline model. *Sohar-KVS plan*, section Verification,
 lists what each testbench run drives.
@@ -239,3 +240,23 @@ lists what each testbench run drives.
      - *Sohar-KVS interface*, section Error beats, fixes one cycle and the clearing window, and the testbench's
        clearing sequence allows for it.
      - ``errors`` of the revision 2 bench
+   * - SP-1
+     - Pointing ``kvs_eco`` and E7's GDS merge at the spared partition would leave no configuration that signs off
+       E7 with B9, which is release 1.2 as handed over, and the ``kvs_eco`` rows of the record and of run S6 would
+       describe another layout under the same name.
+     - serious
+     - ``kvs_eco`` and its merge stay as in release 1.2. Release 1.3's top has its own configuration,
+       ``kvs_eco_spares``, which names E7's DEF and netlist, checked against the SHA-256 sums of S6
+       (``bank_eco/top_start.sha256``), merges them with the spared partition's GDS into a GDS of its own, keeps
+       the ``[frozen]`` table of ``kvs_eco`` against T27 and has its own record rows.
+     - The release run signing off all five configurations, and the SHA-256 check of E7 in the stage
+   * - SP-2
+     - A status flop inside the partition is no sizing case: the partition's only outputs are ``wc_credit``,
+       ``rd_valid``, ``rd_data`` and ``scan_out``, so synthesis sweeps a flop that nothing reads, and the frozen
+       pins leave no pin to show it.
+     - minor
+     - The set is sized from four patches in ``bank_eco/sizing/`` that end at existing outputs (the pair-drain
+       condition, the credit count, the youngest-match priority of the forwarding select, and a new state bit that
+       reaches ``wc_credit`` and ``rd_*``), each mapped by ``make bank-spare-sizing``, with a margin of at least
+       13% over the largest case and a floor of 1% of the placed cells.
+     - The sizing printout in *Partition spare cells by ECO on B9 (P1 to P4)*

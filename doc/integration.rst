@@ -8,23 +8,40 @@ eight bank partitions (``kvs_bank``, placed as ``u_bank0`` to ``u_bank7``) insid
 its power mesh from the chip's bumps and connect its pins on its west and east edges. What the ports do is
 specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS plan*.
 
-Release 1.2 is partition run B9 and top run E7 of *Runs*. Against release 1.1 (B9 and top run T27), the top
-carries revision 2 of the register map, made as an ECO on the routed layout of T27, and eight clusters of spare
-cells in the spine band, while the partition is unchanged. B9 passed its whole sign-off, and E7 passed its whole
-sign-off on that partition, with a frozen check against T27 that found no change of the ports, the pins and their
-order, the outline or the placement of the cells of T27, apart from 15 gates that the change left without a load
-and removed. The ECO's wiring comparison also found the power grid unchanged. E7 therefore keeps the outline,
-pins, cell placement, bump points and power mesh of T27, and this page gives their figures from T27. Every other
-figure names the run that made it, B9 or E7.
+Release 1.3 is partition run P4 and top run E7 of *Runs*. P4 is the routed partition B9 with five clusters of spare
+cells, added by an ECO that moved no cell of B9 and rerouted none of its wires (section `Changing the partition`_).
+E7 is the top of release 1.2, unchanged. Its DEF and netlist are checked against the SHA-256 sums of release run
+S6, merged with the GDS of P4 into a GDS of their own, and timed with the views of P4. Release 1.2 is B9 with E7,
+and release 1.1 is B9 with top run T27. All three releases stay buildable from this repository, and
+``make signoff`` signs off their five configurations: ``kvs_bank`` (B9), ``kvs`` (T27), ``kvs_eco`` (E7 with B9),
+``kvs_bank_spares`` (P4) and ``kvs_eco_spares`` (E7 with P4). It also runs the project's own checks on each of the
+three pairs.
+
+Against release 1.1, E7 carries revision 2 of the register map, made as an ECO on the routed layout of T27, and
+eight clusters of spare cells in the spine band. B9 passed its whole sign-off, and E7 passed its whole sign-off on
+B9, with a frozen check against T27 that found no change of the ports, the pins and their order, the outline or
+the placement of the cells of T27, apart from 15 gates that the change left without a load and removed. The
+ECO's wiring comparison also found the power grid unchanged. E7 therefore keeps the outline, pins, cell
+placement, bump points and power mesh of T27, and this page gives their figures from T27. P4 keeps the outline,
+pins, budgets, clock tree and scan chains of B9. Every other figure names the run that made it, B9, E7 or P4.
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff/``, those of the partition from B9 and those
-of the top from E7. Against release 1.1, the partition's views are unchanged. The top's views carry revision 2 of
-the register map and the spare cells of the spine band (section `Changing the released top`_) on the outline and
-pins of release 1.1, and the flat timing summary is that of B9 in E7.
+``make handoff`` writes the views of release 1.3 into ``build/handoff/``, those of the partition from P4
+(``build/kvs_bank_spares``) and those of the top from E7 with the views of P4 (``build/kvs_eco_spares``). The
+top's folder holds a copy of the database, DEF and netlist of E7, its own final timing with the Liberty views of
+P4, and the top's views written from that timing. The hand-off holds the same 32 files as in release 1.2, and the
+flat timing summary is that of P4 in E7.
+
+Against release 1.1, the top's views carry revision 2 of the register map and the spare cells of the spine band
+(section `Changing the released top`_) on the outline and pins of release 1.1. Against release 1.2, the top's
+layout is unchanged, and the partition's GDS, netlist and SPEF carry its spare cells (section
+`Changing the partition`_). The partition's LEF abstract has the pins and obstructions of B9. It lists the supply
+pins first, because the layout of P4 is read from DEF, but the shapes of every pin are those of B9. The
+partition's Liberty arcs lie within 0.16 ps of those of B9.
+
 ``MANIFEST.txt`` in that folder lists each file with its size, SHA-256 digest and run, and the commit that wrote the
 folder with any files that differed from it. Take the files of one manifest together, because the top is built on
 the partition's abstract and timing views of the same pair of runs. Before it copies anything, ``make handoff``
@@ -66,13 +83,15 @@ driver and you add your own.
 
 The top's netlist holds each partition as an instance of ``kvs_bank``. To time across both levels, read it with
 the partition's netlist and SPEF in all eight instances, as the flat timing summary does. *Flat timing summary
-(runs B9 and E7)* gives that summary as a table.
+(runs P4 and E7)* gives the summary of release 1.3 as a table.
 
 The SDC files of both levels take the reference of each port delay from the sign-off command's SDC procedure
 (``at_mean_arrival``), which names the register clock pin nearest the mean clock arrival. Outside this
 repository you need that procedure, or you replace the reference with the mean arrival given in `Clocks`_. When
 both levels are timed flat, the top's constraints take the spine register named in ``spine_clock_reference``
 instead, because the partitions' registers would otherwise move the mean.
+Note that a shift of the mean by a small fraction of a ps can make the procedure name another register, which
+happened in P4 (section `What was not run or rests on estimates`_).
 
 
 Outline and placement
@@ -493,8 +512,11 @@ partition by a budget view at SS, and its hold repair by a hold budget view at S
 hold and least clock-to-output times are moved by the pin's hold slack at the partition's own budgets. The spine
 therefore gives each partition pin at least the least outside delay of the table below. Flat timing fails where
 the spare that the spine leaves a port group is negative, for setup at SS and for hold at SS and FF. In the flat
-timing of B9 in E7 the least setup spare at SS is +70.4 ps on ``wc_*``, +22.4 ps on ``rd_*`` and +106.6 ps on
-``scan_in``, and the least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF.
+timing of P4 in E7 that ``make handoff`` writes, the least setup spare at SS is +71.1 ps on ``wc_*``, +21.7 ps on
+``rd_*`` and +107.3 ps on ``scan_in``, and the least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF.
+B9 in E7 (release 1.2) gave +70.4 ps, +22.4 ps, +106.6 ps and +26.0 ps. The setup spares differ by the
+partition's slack alone at its budgets, whose reference register differs between B9 and P4 (section `What was
+not run or rests on estimates`_).
 
 .. list-table::
    :header-rows: 1
@@ -531,13 +553,14 @@ from the ``views`` constraints and the extracted wires of that corner. They leav
 routed timing of each level holds: the 28 ps setup uncertainty, the 8 ps hold uncertainty and the 5% OCV derate of
 the clock-to-output paths. ``make liberty-compare`` times each level's routed layout the way its views were
 written and compares every setup, hold, clock-to-output and least clock-to-output arc of every port at SS, TT and
-FF. It writes ``build/kvs_eco/reports/liberty_compare.txt`` for the top and
-``build/kvs_bank/reports/liberty_compare.txt`` for the partition, and it fails on a missing file, port, arc or
-table.
+FF. For release 1.3 it writes ``build/kvs_eco_spares/reports/liberty_compare.txt`` for the top and
+``build/kvs_bank_spares/reports/liberty_compare.txt`` for the partition, and it fails on a missing file, port, arc
+or table.
 
-The figures below come from ``make handoff`` on the layouts of B9 and E7, which release run S6 rebuilt bit for
-bit before it ran ``make handoff`` again. Each figure is the view's value less the routed value, the worst port of
-the level, and names that port.
+The figures below come from ``make handoff`` on P4 and on E7 timed with the views of P4 (release 1.3). Each figure
+is the view's value less the routed value, the worst port of the level, and names that port. The same comparison
+on B9 and E7 (release 1.2, release run S6) gave the same figures at every corner, and the partition's arcs of P4
+lie within 0.16 ps of those of B9 (section `Changing the partition`_).
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +682,8 @@ The ports of each ``clk`` chain stand at the end of the block nearer its partiti
 test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T27 and B9 and from the
 ECO, which puts each new flop of revision 2 into the chain of the nearest bit of the same register (E7). Against
 release 1.1, chain 8 has one flop more and now returns its input inverted, and chain 16 has four more. The spare
-flops of the spine band stay outside the chains (section `Spare cells`_). The scan shift simulation shifted
+flops of the spine band stay outside the chains (section `Spare cells`_), and so do those of the partition in
+release 1.3 (section `Changing the partition`_). The scan shift simulation shifted
 through the 4 chains of B9 and the 17 chains of E7 (20,879 flops) in release run S6, and passed.
 The longest chain takes 1,299 shift cycles, which is 12.99 us at 10 ns. The ``shift`` mode met timing at 10 ns in
 E7 with +5,734.3 ps of setup at SS and +23.2 ps of hold at FF.
@@ -697,7 +721,7 @@ a later change follows the same steps.
 #. The checks. ``signoff run signoff/kvs_eco.toml`` signs off the edited layout, with a ``[frozen]`` table
    against the start (no start cell moved, and no net rerouted beyond the 132 that the change touches).
    ``make signoff`` runs the scan shift, the four-state reset check, the SLVT share, flat timing and the level
-   checks on the ECO's layout as well as on release 1.1's.
+   checks on the ECO's layout as well as on those of releases 1.1 and 1.3.
 
 Spare cells
 -----------
@@ -709,7 +733,8 @@ cluster's own tie cell. Revision 2 synthesized onto these cell types alone and c
 has takes 5 flops and 53 gates (``make eco-spare-sizing``), and it sits at the bridge's end of the band, so the two
 clusters nearest the bridge hold it whole. The spare flops have their clocks tied and stay out of the chains:
 on a clock leaf net they would load the tree and move the skew that the ECO must hold. The scan check lists them
-as spares with that reason. The partition has no spares.
+as spares with that reason. The partition's spares of release 1.3 are described in section
+`Changing the partition`_.
 
 The map below is from the layout of E7 (``build/kvs_eco/reports/spare_map.txt``). Every named cell of the spine
 units lies within 110 um of a cluster, the farthest being a page-table register in the channel between the
@@ -749,6 +774,188 @@ first two columns, 104.8 um from cluster 1. A unit's nearest cluster below is th
 .. image:: images/kvs_eco_spares.png
    :alt: spine band of the ECO's layout with the spare clusters and the cells of the change highlighted
 
+Changing the partition
+----------------------
+
+Release 1.3 puts spare cells into the partition as well, so that a later fix inside ``kvs_bank`` can be made in
+metal only. They were added as an ECO on the routed layout of B9, the partition of releases 1.1 and 1.2, which
+gave layout P4. The partition's RTL, function, ports, pins and budgets stay those of B9.
+
+#. The start. ``make bank-spares-layout`` rebuilds B9 from the unchanged sources and checks the SHA-256 of its
+   DEF, netlist and synthesis against ``bank_eco/start.sha256``. It stops on any difference.
+#. The clusters (``flow/kvs_bank_spares/spares.tcl``). The fill is taken out, and five clusters of 50 cells are
+   created, each with every input on its own tie cell. The spares are placed with every start cell locked, and
+   the placer is kept off the row stretches under the start's M1 and M2 wires (8,784 in B9), off the via columns
+   under the 52 M5 straps of the grid (0.2 um on each side), and 4 um away from the SRAMs and 3 um away from the
+   port buffers at the pin edge. A centre whose 10 um window has too little free room moves one window at a
+   time, by at most 20 um.
+#. The route (``flow/kvs_bank_spares/route_ties.tcl``). The five tie nets are routed with every other wire held,
+   as in the spine's ECO. Every start net is written as special wiring into a scratch layout, the tie nets are
+   routed there, and their wiring is spliced into the edited layout. The stage then checks that no tie net came
+   closer to a clock net than the clock's rule allows, and fills the rows again.
+#. The checks. The stage fails when a start cell was removed, moved, turned or retyped, and when the wiring of any
+   net other than the tie nets differs from B9's. It times the spared partition at SS, TT and FF and writes its
+   views. It then times both layouts at SS and FF in both modes, and each input's setup and hold arc (its required
+   time less its arrival at the port, timed without clock reconvergence pessimism), each output's latest and least
+   arrival, the worst internal setup and hold paths and each register's clock arrival must stay within 0.5 ps of
+   B9's. The abstract must have the pins and obstructions of B9, and the Liberty arcs must stay within 0.5 ps of
+   B9's at SS, TT and FF. ``signoff run signoff/kvs_bank_spares.toml`` signs off the spared partition with a
+   ``[frozen]`` table against B9 (no start cell moved or resized, and no net rerouted beyond the five tie nets).
+   ``make signoff`` runs the project's own checks on P4 with E7, together with the cases that the checks against
+   B9 must refuse (``make test-bank-spares-check``).
+
+In P4 the stage added 250 cells and left every cell of B9 in its place, orientation and type. Only the five tie
+nets differ from the wiring of B9, and none of them came closer to a clock net than its rule. The comparison with
+B9 gave these largest changes (P4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - In B9 and P4
+     - Largest change
+   * - Input setup and hold arcs, SS and FF, both modes
+     -
+     - -0.149 ps setup and -0.085 ps hold (``wc_data[179]``, SS)
+   * - Output latest and least arrivals
+     -
+     - +0.001 ps
+   * - Worst internal setup and hold, SS (``func``)
+     - +119.410 ps and +39.765 ps
+     - none
+   * - Worst internal setup and hold, FF (``func``)
+     - +483.737 ps and +14.848 ps
+     - none
+   * - Register clock arrival, SS
+     - 178.81 to 192.63 ps
+     - +0.06 ps
+   * - Register clock arrival, FF
+     - 101.31 to 114.37 ps
+     - +0.03 ps
+   * - Liberty arcs, SS, TT and FF
+     -
+     - +0.16 ps (``wc_data[179]`` setup, SS)
+   * - LEF abstract
+     - the pins and obstructions of B9
+     - none
+
+Each cluster holds 2 scan flops, a clock gate, 10 INVx1, 7 NAND2x1, 7 NOR2x1, 6 AOI21x1, 4 OAI21x1, 3 AOI22x1,
+6 OAI22x1, an AO22x1 for the 2:1 mux, 2 BUFx2 and a TIELOx1 that holds every input low. The set was sized by
+``make bank-spare-sizing`` from four changes of the partition's control logic that end at its outputs
+(*Sohar-KVS plan*, section Spare cells in the partition, by ECO), each a patch in ``bank_eco/sizing/`` that no
+released layout carries. Each patched copy is synthesized onto the spare types alone and cut at the nets of B9,
+as the spine's sizing does. The largest case (``partner_wait``) takes 169 gates and 1 flop. The five clusters hold
+the largest count of every type with at least 13% margin, and their 250 cells are 2.5% of the 9,947 logic cells
+of B9 and take about 27.3 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Type
+     - In each cluster
+     - In P4
+     - Largest sizing case
+   * - SDFHx1 (scan flop)
+     - 2
+     - 10
+     - 2
+   * - ICGx1
+     - 1
+     - 5
+     - 0
+   * - INVx1
+     - 10
+     - 50
+     - 42
+   * - NAND2x1
+     - 7
+     - 35
+     - 28
+   * - NOR2x1
+     - 7
+     - 35
+     - 31
+   * - AOI21x1
+     - 6
+     - 30
+     - 25
+   * - OAI21x1
+     - 4
+     - 20
+     - 15
+   * - AOI22x1
+     - 3
+     - 15
+     - 12
+   * - OAI22x1
+     - 6
+     - 30
+     - 26
+   * - AO22x1
+     - 1
+     - 5
+     - not a sizing type
+   * - BUFx2
+     - 2
+     - 10
+     - 0
+   * - TIELOx1
+     - 1
+     - 5
+     - not a sizing type
+
+The clusters stand where the partition's logic is, two in the channels between the SRAM pairs and three in the
+band above the SRAMs. The map below is from the layout of P4 (``build/kvs_bank_spares/logs/spares.log``). Three
+centres moved from their planned place to find room. Every logic cell of the partition lies within 60 um of a
+cluster, which is 10 fF of wire, under half of the 23 fF output limit of AOI21x1 at SS, so a metal-only fix needs
+no repeater. The farthest is ``u_wbuf.gen_entry[5].data_q[0]``, 46.2 um from cluster 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Planned centre (um)
+     - Logic nearest to it
+   * - 0
+     - 35.3, 68.0
+     - 35.3, 58.0
+     - write buffer entries in the west channel
+   * - 1
+     - 104.7, 48.1
+     - 104.7, 58.0
+     - write buffer entries in the east channel
+   * - 2
+     - 25.0, 87.5
+     - 25.0, 87.5
+     - read register, at the west end of the band
+   * - 3
+     - 60.0, 89.9
+     - 70.0, 90.0
+     - pointers, credit count, command register and forwarding select, in the middle of the band
+   * - 4
+     - 115.0, 87.5
+     - 115.0, 87.5
+     - read register, at the east end of the band
+
+.. image:: images/kvs_bank_spares.png
+   :alt: routed partition P4 with its five spare clusters highlighted
+
+The spare flops have their clocks tied low and stay outside the four chains, and the scan check lists them as
+spares with the same reason as those of the spine. The partition's clock tree, chains and hold figures therefore
+stay those of B9.
+
+The partition is one hardened layout placed eight times, four of them mirrored, so every instance carries the
+250 spares (2,000 in the block) and takes a fix made with them. Such a fix is a new ECO run on P4, made the way P4
+was made on B9. It changes the partition's layout, its GDS, netlist and SPEF, and its Liberty views where the
+change touches the timing of a port, and all eight instances take the new views. The top's DEF and netlist stay,
+because no pin moves. The top must still be merged again with the new partition GDS and timed again with the new
+Liberty views, flat timing across all eight instances must be run again, and the top needs a sign-off
+configuration of its own like ``kvs_eco_spares``. A change that needs a new pin, or more cells than the spares
+hold, reopens the partition's layout and with it every budget of the top.
+
 
 What was not run or rests on estimates
 ======================================
@@ -771,12 +978,12 @@ What was not run or rests on estimates
        of setup in B9 and +158.4 ps in E7 (``func``).
    * - Partitions timed as abstracts
      - The top's sign-off (E7) times each partition by its Liberty view, which is written from the routed
-       partition in the ``func`` mode. Only the flat timing of B9 in E7 times the partitions from their netlist
-       and SPEF. The top's LVS traced the partitions to their pins only, and the top's power counts each
-       partition at the 32.29 mW of B9.
+       partition in the ``func`` mode, that of B9 in ``kvs_eco`` and that of P4 in ``kvs_eco_spares``. Only the
+       flat timing of B9 or P4 in E7 times the partitions from their netlist and SPEF. The top's LVS traced the
+       partitions to their pins only, and the top's power counts each partition at the 32.29 mW of B9.
    * - Liberty views
      - Both levels' views were compared arc by arc with their routed timing at SS, TT and FF (section Liberty
-       views). The comparison times each level alone, not inside the chip.
+       views), and those of P4 with those of B9. The comparison times each level alone, not inside the chip.
    * - Reset assertion
      - An assertion of ``rst_n`` reaches ``wr_ready`` through the asynchronous clear of the synchronizer's
        flops. No figure on this page times that path against its 943 ps bound (E7).
@@ -793,11 +1000,21 @@ What was not run or rests on estimates
        cycle with ``test_mode`` at 1 is not a constrained mode either. ``scan_en`` reaches 3,738 scan flops,
        16 clock gates and the eight partitions through 209 buffers in 25 levels (T27). The ECO joins each of
        its 5 new flops to the scan enable net of the neighbouring bit (E7), and the 24 spare scan flops have
-       their scan enable tied low.
+       their scan enable tied low. So have the 10 spare scan flops of each partition in release 1.3 (P4).
    * - Power activity
      - The activity comes from a simulation without cell delays and leaves glitch power out (B9, E7).
    * - Orientation and halo
      - Only R0 was built and analysed, and no halo for the chip is set.
+   * - Reference register of the partition's port budgets
+     - The partition's constraints take the reference of its port budgets from the register nearest the mean clock
+       arrival. The tie wires' coupling moved that mean by hundredths of a ps, and at SS the constraints of P4
+       take ``u_wbuf.gen_entry[5].data_q[75]`` in place of B9's ``rd_data[203]``. Its common clock path with the
+       launching register differs, and with it the clock reconvergence credit, so the flow's own final timing of
+       P4 reads +3.7 ps of setup at SS on ``rd_data[116]`` against +19.9 ps in B9 (a credit of 8.2 ps against
+       25.2 ps). The arcs of the views do not depend on that choice and match those of B9 within 0.16 ps. The
+       flat timing of P4 in E7 is given in `Port timing`_.
    * - Clean rebuild
      - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.2 with an empty build folder (run
-       S6) rebuilt B9, T27 and E7 bit for bit. The protocol models are not part of that rebuild.
+       S6) rebuilt B9, T27 and E7 bit for bit. Release 1.3's release run is recorded in *Runs*. A second build
+       of the stage of P4 into an empty folder gave the same DEF and netlist. The protocol models are not part
+       of these rebuilds.

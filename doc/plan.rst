@@ -1158,7 +1158,7 @@ Spare cells in the partition, by ECO
 ------------------------------------
 
 Release 1.2 has spare cells in the spine only, so a fix inside ``kvs_bank`` would reopen the partition's layout,
-its views and the flat timing of all eight instances. Release 1.3 adds four clusters of spare cells to the routed
+its views and the flat timing of all eight instances. Release 1.3 adds five clusters of spare cells to the routed
 partition B9 by ECO, and hands the spared partition over with the released top E7. The partition's RTL, function,
 ports, pins and budgets do not change, and neither do the scripts that build B9, T27 and E7.
 
@@ -1194,10 +1194,10 @@ A status flop that nothing reads is no sizing case, since synthesis sweeps it an
 output. The count is an upper bound for a change made by hand, because the method copies each changed register's
 whole cone back to nets whose function B9 keeps. The largest count of each type over the four cases is 42 INVx1,
 28 NAND2x1, 31 NOR2x1, 25 AOI21x1, 15 OAI21x1, 12 AOI22x1, 26 OAI22x1 and 2 flops (181 cells). Each cluster holds
-2 scan flops, a clock gate, 12 INVx1, 8 NAND2x1, 9 NOR2x1, 7 AOI21x1, 5 OAI21x1, 4 AOI22x1, 8 OAI22x1, an AO22x1 for
-the 2:1 mux that the kit lacks, 2 BUFx2 and its tie cell, 60 cells. The four clusters hold every type of the
-largest case with at least 12% margin (AOI21x1, 28 against 25), and their 240 cells are 2.4% of the 9,947 logic
-cells of B9, above the floor of 1%. They take 25.9 um2, which raises the partition's utilization from 54.30% to
+2 scan flops, a clock gate, 10 INVx1, 7 NAND2x1, 7 NOR2x1, 6 AOI21x1, 4 OAI21x1, 3 AOI22x1, 6 OAI22x1, an AO22x1 for
+the 2:1 mux that the kit lacks, 2 BUFx2 and its tie cell, 50 cells. The five clusters hold every type of the
+largest case with at least 13% margin (NOR2x1, 35 against 31), and their 250 cells are 2.5% of the 9,947 logic
+cells of B9, above the floor of 1%. They take 27.3 um2, which raises the partition's utilization from 54.30% to
 about 54.5% against the target of 54% +/- 3 points.
 
 The reach of a cluster follows from the least output capacitance limit of the spare gates, 23 fF for AOI21x1 at
@@ -1218,32 +1218,37 @@ partition's logic is:
      - 104.7, 58.0
      - the write buffer entries in the east channel
    * - 2
-     - 35.0, 87.5
-     - the west half of the band above the SRAMs: the read register and the forwarding select
+     - 25.0, 87.5
+     - the west end of the band above the SRAMs: the read register
    * - 3
-     - 105.0, 87.5
-     - the east half of the band: the read register, the command register and the control
+     - 70.0, 90.0
+     - the middle of the band: the pointers, the credit count, the command register and the forwarding select
+   * - 4
+     - 115.0, 87.5
+     - the east end of the band: the read register
 
-With these centres the farthest logic cell lies about 46 um from its nearest cluster. The two band clusters stay
-6 um below the rows of port buffers at the north edge, and every spare keeps 4 um from the SRAMs, outside their
-2 um halos. A centre that has too little free room moves by one 10 um window at a time, at most 20 um, to a window
+With these centres the farthest logic cell lies about 46 um from its nearest cluster. Every spare keeps 3 um from
+the port buffers at the north edge and 4 um from the SRAMs, outside their 2 um halos, so the middle cluster has
+the 3 um of band between those clearances. A centre that has too little free room moves by one 10 um window at a time, at most 20 um, to a window
 that has three times the cluster's area free of cells, of the start's M1 and M2 wires and of the via columns
 under the M5 straps of the grid.
 
 The ECO stage (``make bank-spares-layout``) starts from B9 as make rebuilds it and checks the SHA-256 of its DEF,
 netlist and synthesis. It takes out the fill, creates each cluster with every input on its own tie cell, and places
 the spares with every start cell locked and the row stretches under the start's M1 and M2 wires and the via
-columns blocked. It routes the four tie nets with every other wire held, as the spine's ECO did, fills the rows
+columns blocked. It routes the five tie nets with every other wire held, as the spine's ECO did, fills the rows
 again and fails if a start cell moved, turned or changed type or a start net's wiring differs. It then times the
-spared partition and B9 at SS and FF in both modes and fails if a port arc, the worst internal setup or hold path
-or a register's clock arrival moves by more than 0.5 ps. The port arcs are compared without clock reconvergence
-pessimism, because the port budgets take their reference from the register nearest the mean clock arrival, and a
-change of a hundredth of a ps in that mean, as the tie wires' coupling gives, can choose a register whose common
-clock path with the port's register differs by several ps. The views of the spared partition must have B9's
+spared partition and B9 at SS and FF in both modes and fails if an input's setup or hold arc, an output's latest
+or least arrival, the worst internal setup or hold path or a register's clock arrival moves by more than 0.5 ps.
+An input's arc is its required time less its arrival at the port, and the port paths are timed without clock
+reconvergence pessimism, so that the comparison leaves out the register that the port budgets take as their
+reference. The constraints take the register nearest the mean clock arrival, and a change of a hundredth of a ps
+in that mean, as the tie wires' coupling to the clock nets gives, can choose another register, whose common clock
+path with the port's register differs by several ps. The views of the spared partition must have B9's
 pins and obstructions and arcs within 0.5 ps of B9's at SS, TT and FF.
 
 The spare flops have their clock pins tied low and stay outside the four chains, as in the spine, so the
 partition's clock tree, chains and hold figures stay those of B9. Every instance carries the spares, mirrored or
-not, so the flat cell count rises by 1,920. The spared partition is signed off as ``kvs_bank_spares``, with a
+not, so the flat cell count rises by 2,000. The spared partition is signed off as ``kvs_bank_spares``, with a
 ``[frozen]`` table against B9, and E7 with it as ``kvs_eco_spares``, whose DEF and netlist are E7's, checked
 against the sums of run S6. ``kvs_bank``, ``kvs`` and ``kvs_eco`` stay releases 1.1 and 1.2 as they were.

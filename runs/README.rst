@@ -6,9 +6,11 @@ This table lists every layout run of both levels that decided something. Timing 
 setup uncertainty. Placed figures use ideal clocks and estimated parasitics, routed figures extracted parasitics.
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
 runs. runs/signoff.csv holds the figures of the whole sign-off runs B9 and T27, written by their ``--record``
-option, which later runs and releases compare with (B8 and T17 until release 1.0), and those of the ECO run E7
-(configuration ``kvs_eco``). flat_timing.rst is the flat timing summary per instance of the released layouts
-B9 and E7, and release.rst records the release runs S2 to S6. eco_register_map.rst records the ECO runs E1 to E7.
+option, which later runs and releases compare with (B8 and T17 until release 1.0), those of the ECO run E7
+(configuration ``kvs_eco``), and those of the partition ECO run P4 and of E7 with it (configurations
+``kvs_bank_spares`` and ``kvs_eco_spares``). flat_timing.rst is the flat timing summary per instance of the
+released layouts P4 and E7, and release.rst records the release runs S2 to S7. eco_register_map.rst records the
+ECO runs E1 to E7, and bank_spares.rst the partition ECO runs P1 to P4.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +476,47 @@ B9 and E7, and release.rst records the release runs S2 to S6. eco_register_map.r
      - 0 beyond stock markers
      - as E1
      - eco_register_map.rst
+   * - P1
+     - kvs_bank: spare ECO on B9, four clusters of 36 cells
+     - ECO stage and comparison with B9 (PASS); whole sign-off stopped when the layout was rebuilt
+     - +20.0
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - as B9
+     - bank_spares.rst
+   * - P2
+     - kvs_bank: four clusters of 60 cells, sized from four patches
+     - ECO stage and comparison with B9 (PASS)
+     - +20.0
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - as B9
+     - bank_spares.rst
+   * - P3
+     - kvs_bank: five clusters of 50 cells, one in the middle of the band
+     - edit (stopped, a spare within 4 um of an SRAM)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as B9
+     - bank_spares.rst
+   * - P4
+     - kvs_bank: clearances of the SRAMs and port buffers blocked during placement
+     - ECO stage and comparison with B9 (PASS once input arcs replaced port slacks), whole sign-off of
+       kvs_bank_spares and kvs_eco_spares (PASS, --record), own scripts and flat timing (PASS)
+     - +29.9
+     - 0
+     - +14.5 (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B9, 1,687.7 um2 cells
+     - bank_spares.rst
    * - S6
      - release 1.2: make signoff from a clean checkout of 5769b1e and an empty build folder
      - whole sign-off of kvs_bank, kvs and kvs_eco and own scripts on both tops (PASS), make handoff, --release

@@ -1,18 +1,18 @@
 ====================================
-Flat timing summary (runs B9 and E7)
+Flat timing summary (runs P4 and E7)
 ====================================
 
-This is the flat timing summary that is handed over with the GDS of both levels. ``make handoff`` runs
-``scripts/flat_timing.sh`` on the top's routed netlist of run E7, the ECO of revision 2 of the register map on the
-top of run T27, with the partition's routed netlist of run B9 in all eight instances, each with the flow's
-extracted parasitics of its level, under the top's constraints of each mode. The top's port budgets count from the
-spine register nearest the spine's mean clock arrival, as in the top's own sign-off. The table gives the worst
-slack in ps of every path that ends in, starts from or crosses into a region. Setup binds at SS and hold at FF, so
-the table shows those corners. Both modes pass at both corners.
+This is the flat timing summary that is handed over with the GDS of both levels in release 1.3. ``make handoff``
+runs ``scripts/flat_timing.sh`` on the top's routed netlist of run E7, the ECO of revision 2 of the register map on
+the top of run T27, with the partition's routed netlist of run P4, B9 with its spare cells, in all eight instances,
+each with the flow's extracted parasitics of its level, under the top's constraints of each mode. The top's port
+budgets count from the spine register nearest the spine's mean clock arrival, as in the top's own sign-off. The
+table gives the worst slack in ps of every path that ends in, starts from or crosses into a region. Setup binds at
+SS and hold at FF, so the table shows those corners. Both modes pass at both corners.
 
 The figures are those of the four flat summary files (``summary_MODE_CORNER.txt``) that ``make handoff`` wrote on
-B9 and E7, one for each mode and corner, from the flow's netlists of both levels and their SPEF of each corner.
-The ``make handoff`` of release run S6 wrote summary files equal to them, apart from the paths of the files read.
+P4 and E7, one for each mode and corner, from the flow's netlists of both levels and their SPEF of each corner.
+B9 in E7 (release 1.2, release run S6) gave the same region figures.
 
 .. list-table::
    :header-rows: 1
@@ -93,36 +93,38 @@ each corner:
      - Spare hold, func, SS
      - Spare hold, func, FF
    * - ``rc_*``
-     - +428.4
-     - +77.3
+     - +429.0
+     - +77.9
      - +28.0
    * - ``wc_*``
-     - +70.4
-     - +116.4
+     - +71.1
+     - +117.0
      - +41.3
    * - ``wc_credit``
-     - +146.2
-     - +69.7
+     - +145.5
+     - +69.1
      - +27.7
    * - ``rd_*``
-     - +22.4
-     - +43.3
+     - +21.7
+     - +42.7
      - +26.0
    * - ``rst_n``
-     - +439.2
-     - +82.9
+     - +439.8
+     - +83.6
      - +39.1
    * - ``scan_in``
-     - +106.6
-     - +58.5
+     - +107.3
+     - +59.1
      - +30.5
    * - ``scan_out``
-     - +326.9
-     - +67.4
+     - +326.3
+     - +66.8
      - +26.0
 
 The script fails where a spare setup time at SS or a spare hold time at any corner that it runs is negative.
-Every spare is positive here. The least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF, since the
+Every spare is positive here. B9 in E7 gave spares within 0.7 ps of these, since the partition alone at its own
+budgets takes its reference register from its mean clock arrival, which the spare cells' tie wires moved by
+hundredths of a ps (*Partition spare cells by ECO on B9 (P1 to P4)*). The least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF, since the
 top's hold repair gives each partition pin at least its least outside delay (*Top: the least-delay side of the
 budgets (T27, B9)*). The shift mode gives the same hold spares as the functional mode. The script writes the full
 summaries, the paths and a table of every partition pin to ``build/handoff_flat``, and ``make handoff`` copies

@@ -29,6 +29,18 @@ kvs_bank,setup_slack_ns,0.0294
 kvs_bank,synth_cells,7174
 kvs_bank,timed_endpoints,10724
 kvs_bank,wire_length_um,119981
+kvs_bank_spares,cell_area_um2,1687.66
+kvs_bank_spares,core_area_um2,13499.9
+kvs_bank_spares,die_area_um2,13756.1
+kvs_bank_spares,excepted_endpoints,0
+kvs_bank_spares,exceptions,2
+kvs_bank_spares,hold_slack_ns,0.014486
+kvs_bank_spares,period_ns,0.943
+kvs_bank_spares,power_mw,32.2921
+kvs_bank_spares,setup_slack_ns,0.029885
+kvs_bank_spares,synth_cells,7174
+kvs_bank_spares,timed_endpoints,10724
+kvs_bank_spares,wire_length_um,120128
 kvs_eco,bench_page_cross_stall_cycles,0
 kvs_eco,bench_read_beats_per_1024,1024
 kvs_eco,bench_read_latency_cycles,7
@@ -47,3 +59,21 @@ kvs_eco,setup_slack_ns,0.023575
 kvs_eco,synth_cells,17673
 kvs_eco,timed_endpoints,20636
 kvs_eco,wire_length_um,840216
+kvs_eco_spares,bench_page_cross_stall_cycles,0
+kvs_eco_spares,bench_read_beats_per_1024,1024
+kvs_eco_spares,bench_read_latency_cycles,7
+kvs_eco_spares,bench_workload_window_end_ns,2263
+kvs_eco_spares,bench_workload_window_start_ns,1298
+kvs_eco_spares,cell_area_um2,3784.59
+kvs_eco_spares,core_area_um2,153108
+kvs_eco_spares,die_area_um2,153108
+kvs_eco_spares,excepted_endpoints,7752
+kvs_eco_spares,exceptions,15
+kvs_eco_spares,hold_slack_ns,0.023235
+kvs_eco_spares,max_delays_ns,10.943
+kvs_eco_spares,period_ns,0.943
+kvs_eco_spares,power_mw,270.888
+kvs_eco_spares,setup_slack_ns,0.023575
+kvs_eco_spares,synth_cells,17673
+kvs_eco_spares,timed_endpoints,20636
+kvs_eco_spares,wire_length_um,840216

@@ -63,7 +63,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The four tie nets of the clusters, listed in build/kvs_bank_spares/reports/spare_tie_nets.txt, and no start net
+# The five tie nets of the clusters, listed in build/kvs_bank_spares/reports/spare_tie_nets.txt, and no start net
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
