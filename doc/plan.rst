@@ -1229,23 +1229,23 @@ partition's logic is:
 
 With these centres the farthest logic cell lies about 46 um from its nearest cluster. Every spare keeps 3 um from
 the port buffers at the north edge and 4 um from the SRAMs, outside their 2 um halos, so the middle cluster has
-the 3 um of band between those clearances. A centre that has too little free room moves by one 10 um window at a time, at most 20 um, to a window
-that has three times the cluster's area free of cells, of the start's M1 and M2 wires and of the via columns
-under the M5 straps of the grid.
+the 3 um of band between those clearances. A centre that has too little free room moves by one 10 um window at a
+time, at most 20 um, to a window that has three times the cluster's area free of cells, of the start's M1 and M2
+wires, of the via columns under the M5 straps of the grid and of those clearances.
 
 The ECO stage (``make bank-spares-layout``) starts from B9 as make rebuilds it and checks the SHA-256 of its DEF,
 netlist and synthesis. It takes out the fill, creates each cluster with every input on its own tie cell, and places
-the spares with every start cell locked and the row stretches under the start's M1 and M2 wires and the via
-columns blocked. It routes the five tie nets with every other wire held, as the spine's ECO did, fills the rows
-again and fails if a start cell moved, turned or changed type or a start net's wiring differs. It then times the
-spared partition and B9 at SS and FF in both modes and fails if an input's setup or hold arc, an output's latest
-or least arrival, the worst internal setup or hold path or a register's clock arrival moves by more than 0.5 ps.
-An input's arc is its required time less its arrival at the port, and the port paths are timed without clock
+the spares with every start cell locked and the row stretches under the start's M1 and M2 wires, the via columns and
+the clearances blocked. It routes the five tie nets with every other wire held, as the spine's ECO did, fills the
+rows again and fails if a start cell moved, turned or changed type or a start net's wiring differs. It then times
+the spared partition and B9 at SS and FF in both modes and fails if an input's setup or hold arc, an output's latest
+or least arrival, the worst internal setup or hold path or a register's clock arrival moves by more than 0.5 ps. An
+input's arc is its required time less its arrival at the port, and the port paths are timed without clock
 reconvergence pessimism, so that the comparison leaves out the register that the port budgets take as their
-reference. The constraints take the register nearest the mean clock arrival, and a change of a hundredth of a ps
-in that mean, as the tie wires' coupling to the clock nets gives, can choose another register, whose common clock
-path with the port's register differs by several ps. The views of the spared partition must have B9's
-pins and obstructions and arcs within 0.5 ps of B9's at SS, TT and FF.
+reference. The constraints take the register nearest the mean clock arrival, and a change of a hundredth of a ps in
+that mean, as the tie wires' coupling to the clock nets gives, can choose another register, whose common clock path
+with the port's register differs by several ps. The views of the spared partition must have B9's pins and
+obstructions and arcs within 0.5 ps of B9's at SS, TT and FF.
 
 The spare flops have their clock pins tied low and stay outside the four chains, as in the spine, so the
 partition's clock tree, chains and hold figures stay those of B9. Every instance carries the spares, mirrored or

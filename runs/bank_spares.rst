@@ -58,11 +58,11 @@ failed at SS in both modes::
     func:SS: port_hold            799 rows, largest change +0.889 ps at port_hold wc_data[179] (31.856 to 32.745) FAIL
     func:SS: port_setup           799 rows, largest change +0.832 ps at port_setup wc_data[176] (67.510 to 68.342) FAIL
 
-Those rows were port slacks. The port budgets take their reference from the register nearest the mean clock
-arrival, and the tie wires beside the clock nets moved clock arrivals by up to 0.06 ps, and the mean with them. At SS the
+Those rows were port slacks. The port budgets take their reference from the register nearest the mean clock arrival,
+and the tie wires beside the clock nets moved clock arrivals by up to 0.06 ps, and the mean with them. At SS the
 constraints then take ``u_wbuf.gen_entry[5].data_q[75]`` in place of B9's ``rd_data[203]``, whose early latency
-differs by 0.8 ps. The flow's own timing of the worst output path shows the effect
-of the other common clock path as well::
+differs by 0.8 ps. The flow's own timing of the worst output path shows the effect of the other common clock path as
+well::
 
     B9:  rd_data[116] to port   reconvergence pessimism 25.2 ps   slack +19.9 ps   (reference rd_data[203])
     P4:  rd_data[116] to port   reconvergence pessimism  8.2 ps   slack  +3.7 ps   (reference u_wbuf...data_q[75])
@@ -196,3 +196,60 @@ of P2's four clusters. The bound is now the five tie nets.
 Sign-off's worst setup path is the same in B9 and P4, from ``rd_data[116]`` to its port at SS, and its required
 time is 0.5 ps later in P4 (1,100.8 against 1,100.3 ps), which is where the port budget's reference register
 lands (P4 above).
+
+Own scripts on P4 with E7
+=========================
+
+``make own-checks-1.3`` on the layouts and sign-off runs above, all PASS::
+
+    scan shift: PASS: 4 chains of kvs_bank, 2142 flops, shifted 1200 cycles, 10 spare flops outside the chains
+    scan shift: PASS: 17 chains of kvs, 20879 flops, shifted 2726 cycles, 34 spare flops outside the chains
+    xcheck: PASS: kvs_bank, 4 outputs (rd_data, rd_valid, scan_out, wc_credit) as required after a 50 ns reset ...
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid, ...) ...
+    slvt share: PASS: 0 of 10197 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: PASS
+    level checks: utilization 54.50% (7357.7 of 13499.9 um2), target 54% +/- 3 points
+    level checks: PASS (0 faults)
+
+The top's scan check lists the 10 spare flops of the partition module and the 24 of the spine. Flat timing of P4
+in E7 on sign-off's parasitics gives +25.2 ps of setup at SS and +14.5 ps of hold at FF, as B9 in E7 did. The
+spares of each port group, least flat slack less the partition's slack alone at its budgets (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``rc_*``
+     - +433.1
+     - +77.1
+     - +25.7
+   * - ``wc_*``
+     - +71.4
+     - +110.3
+     - +38.3
+   * - ``wc_credit``
+     - +172.5
+     - +65.6
+     - +25.7
+   * - ``rd_*``
+     - +34.4
+     - +39.4
+     - +24.8
+   * - ``rst_n``
+     - +448.0
+     - +79.3
+     - +37.4
+   * - ``scan_in``
+     - +114.2
+     - +60.0
+     - +28.7
+   * - ``scan_out``
+     - +339.4
+     - +58.5
+     - +25.3
+
+Against B9 in E7 (release 1.2) the spares differ by at most 0.6 ps, by the partition's slack alone, whose port
+budgets take their reference register from the mean clock arrival (P4 above).

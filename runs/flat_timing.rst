@@ -121,11 +121,11 @@ each corner:
      - +66.8
      - +26.0
 
-The script fails where a spare setup time at SS or a spare hold time at any corner that it runs is negative.
-Every spare is positive here. B9 in E7 gave spares within 0.7 ps of these, since the partition alone at its own
-budgets takes its reference register from its mean clock arrival, which the spare cells' tie wires moved by
-hundredths of a ps (*Partition spare cells by ECO on B9 (P1 to P4)*). The least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF, since the
-top's hold repair gives each partition pin at least its least outside delay (*Top: the least-delay side of the
-budgets (T27, B9)*). The shift mode gives the same hold spares as the functional mode. The script writes the full
-summaries, the paths and a table of every partition pin to ``build/handoff_flat``, and ``make handoff`` copies
-the summaries to ``build/handoff/flat_timing``. TT was not timed flat, since sign-off times it at each level.
+The script fails where a spare setup time at SS or a spare hold time at any corner that it runs is negative. Every
+spare is positive here. B9 in E7 gave spares within 0.7 ps of these, since the partition alone at its own budgets
+takes its reference register from its mean clock arrival, which the spare cells' tie wires moved by hundredths of a
+ps (*Partition spare cells by ECO on B9 (P1 to P4)*). The least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out``
+at FF, since the top's hold repair gives each partition pin at least its least outside delay (*Top: the least-delay
+side of the budgets (T27, B9)*). The shift mode gives the same hold spares as the functional mode. The script writes
+the full summaries, the paths and a table of every partition pin to ``build/handoff_flat``, and ``make handoff``
+copies the summaries to ``build/handoff/flat_timing``. TT was not timed flat, since sign-off times it at each level.
