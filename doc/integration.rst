@@ -45,7 +45,7 @@ partition's Liberty arcs lie within 0.16 ps of those of B9.
 ``MANIFEST.txt`` in that folder lists each file with its size, SHA-256 digest and run, and the commit that wrote the
 folder with any files that differed from it. Take the files of one manifest together, because the top is built on
 the partition's abstract and timing views of the same pair of runs. Before it copies anything, ``make handoff``
-holds both abstracts to the floorplan and times both levels flat. In release run S6, on B9 and E7, both abstracts
+holds both abstracts to the floorplan and times both levels flat. In release run S7, on P4 and E7, both abstracts
 passed their checks and flat timing passed in both modes at SS and FF.
 
 .. list-table::
@@ -683,8 +683,8 @@ test ports are on the west edge (see `Pins`_). The lengths come from the scan st
 ECO, which puts each new flop of revision 2 into the chain of the nearest bit of the same register (E7). Against
 release 1.1, chain 8 has one flop more and now returns its input inverted, and chain 16 has four more. The spare
 flops of the spine band stay outside the chains (section `Spare cells`_), and so do those of the partition in
-release 1.3 (section `Changing the partition`_). The scan shift simulation shifted
-through the 4 chains of B9 and the 17 chains of E7 (20,879 flops) in release run S6, and passed.
+release 1.3 (section `Changing the partition`_). The scan shift simulation shifted through the 4 chains of P4
+and the 17 chains of E7 (20,879 flops) in release run S7, with the 34 spare flops listed outside them, and passed.
 The longest chain takes 1,299 shift cycles, which is 12.99 us at 10 ns. The ``shift`` mode met timing at 10 ns in
 E7 with +5,734.3 ps of setup at SS and +23.2 ps of hold at FF.
 
@@ -1014,7 +1014,6 @@ What was not run or rests on estimates
        25.2 ps). The arcs of the views do not depend on that choice and match those of B9 within 0.16 ps. The
        flat timing of P4 in E7 is given in `Port timing`_.
    * - Clean rebuild
-     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.2 with an empty build folder (run
-       S6) rebuilt B9, T27 and E7 bit for bit. Release 1.3's release run is recorded in *Runs*. A second build
-       of the stage of P4 into an empty folder gave the same DEF and netlist. The protocol models are not part
-       of these rebuilds.
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.3 with an empty build folder (run
+       S7) rebuilt B9, T27, E7 and P4 bit for bit, as S6 did B9, T27 and E7 for release 1.2. The protocol models
+       and the spare sizing are not part of that rebuild.

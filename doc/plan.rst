@@ -1123,7 +1123,7 @@ Release 1.2
 -----------
 
 Release 1.2 is commit 5769b1e: revision 2 of the register map and the spare cells of the spine, with the layouts of
-partition run B9 and top run E7, the ECO on T27. Its release run is S6 (*Releases 1.0 to 1.2: the release runs*), a
+partition run B9 and top run E7, the ECO on T27. Its release run is S6 (*Releases 1.0 to 1.3: the release runs*), a
 clean checkout of the commit with an empty build folder, on 8 cores.
 
 .. list-table::
@@ -1252,3 +1252,32 @@ partition's clock tree, chains and hold figures stay those of B9. Every instance
 not, so the flat cell count rises by 2,000. The spared partition is signed off as ``kvs_bank_spares``, with a
 ``[frozen]`` table against B9, and E7 with it as ``kvs_eco_spares``, whose DEF and netlist are E7's, checked
 against the sums of run S6. ``kvs_bank``, ``kvs`` and ``kvs_eco`` stay releases 1.1 and 1.2 as they were.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit e0119cc: the spare cells of the partition, with the layouts of partition run P4, the ECO on
+B9, and top run E7 of release 1.2, merged with P4's GDS and timed with its views. Its release run is S7 (*Releases
+1.0 to 1.3: the release runs*), a clean checkout of the commit with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff``: layouts of both levels, the top's ECO and the partition's spare ECO, sign-off of each of
+       the five configurations, the project's own scripts on the three releases' pairs
+     - SIGNOFF PASS for ``kvs_bank`` (29 checks), ``kvs`` (30), ``kvs_eco`` (31), ``kvs_bank_spares`` (30) and
+       ``kvs_eco_spares`` (31); own scripts PASS
+     - about 8,770 s on 8 cores (layouts 766 s, sign-off 6,605 s, own scripts about 1,400 s)
+   * - ``make handoff``
+     - views of P4 and of E7 with P4 and manifest written; abstract checks, Liberty comparison of both levels and
+       flat timing PASS
+     - 817 s
+   * - ``signoff run signoff/NAME.toml --release`` on the five configurations, on 12 cores
+     - SIGNOFF PASS on all five (``kvs_bank_spares`` 30, ``kvs_eco_spares`` 31, ``kvs_bank`` 29, ``kvs`` 30,
+       ``kvs_eco`` 31 checks), nothing open
+     - 4,563 s, one after the other
+
+The layouts that S7 rebuilt are those of runs B9, T27, E7 and P4, bit for bit.

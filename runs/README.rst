@@ -528,3 +528,14 @@ ECO runs E1 to E7, and bank_spares.rst the partition ECO runs P1 to P4.
      - 0 beyond stock markers
      - as B9, T27 and E7
      - release.rst
+   * - S7
+     - release 1.3: make signoff from a clean checkout of e0119cc and an empty build folder
+     - whole sign-off of the five configurations and own scripts on the three pairs (PASS), make handoff,
+       --release on all five (PASS)
+     - +29.4 partition, +24.9 top, +23.6 ECO, +29.9 spared partition, +23.6 E7 with it
+     - 0
+     - +14.5 partitions, +23.4 top, +23.2 ECO and E7 with P4 (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B9, T27, E7 and P4
+     - release.rst

@@ -1,5 +1,5 @@
 =======================================
-Releases 1.0 to 1.2: the release runs
+Releases 1.0 to 1.3: the release runs
 =======================================
 
 Release 1.0 is commit 092597a. Three runs of ``make signoff`` led to it. Each started from a fresh clone of the
@@ -349,3 +349,145 @@ at SS, a spread of 7.7 ps against T27's 7.7 ps and its limit of 9.7 ps.
 
 Not run in S6: the protocol models (``make model``) and CI's early sign-off, which are not part of ``make
 signoff``; CI runs the latter on every landing.
+
+S7: the release run of release 1.3
+==================================
+
+Release 1.3 is commit e0119cc. A fresh clone of it in the project folder, with ``build`` linked to an empty
+folder, ran ``make signoff``, then ``make handoff HANDOFF_RUN="kvs_bank=S7 kvs=S7"`` beside ``signoff run
+signoff/NAME.toml --release`` for the five configurations, one after the other, each in its own output folder.
+The work tree had no change before or after. The first driver of the run was stopped during ``make signoff``'s own
+scripts, with ``make signoff`` left running, and a second one waited for it to end and then ran the hand-off and
+the release runs on 12 cores in place of 8, the two release 1.3 configurations first. Nothing that ``make
+signoff`` had started was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Layouts of both levels, the partition's views, the top's ECO, the partition's spare ECO and E7 with it
+     - synthesis to GDS at both levels, the ECO stage on the rebuilt top, the spare stage on the rebuilt
+       partition with its comparison with B9 (PASS), the merge and final timing of E7 with P4
+     - 766 s
+   * - Sign-off of ``kvs_bank``
+     - SIGNOFF PASS, 29 checks
+     - 360 s
+   * - Sign-off of ``kvs``
+     - SIGNOFF PASS, 30 checks
+     - 2,002 s
+   * - Sign-off of ``kvs_eco``
+     - SIGNOFF PASS, 31 checks, ``[frozen]`` against T27 among them
+     - 2,046 s
+   * - Sign-off of ``kvs_bank_spares``
+     - SIGNOFF PASS, 30 checks, ``[frozen]`` against B9 among them
+     - 311 s
+   * - Sign-off of ``kvs_eco_spares``
+     - SIGNOFF PASS, 31 checks, ``[frozen]`` against T27 among them
+     - 1,886 s
+   * - Own scripts on the three releases' pairs, side by side
+     - scan shift, four-state reset check, SLVT share, flat timing, level checks: all PASS on each pair, and the
+       cases that the checks against B9 must refuse
+     - about 1,400 s
+   * - ``make signoff`` in all
+     - exit 0
+     - about 8,770 s
+   * - ``make handoff``
+     - views of P4 and of E7 with P4; both abstracts held to the floorplan (PASS) and their bad-input cases seen
+       to fail; both levels' Liberty compared with their routed timing at SS, TT and FF, and the comparison seen
+       to fail on its bad inputs; flat timing of both modes at SS and FF (PASS); manifest of 32 files, commit
+       e0119cc, tree clean
+     - 817 s
+   * - ``signoff run signoff/kvs_bank_spares.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 294 s
+   * - ``signoff run signoff/kvs_eco_spares.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - 1,435 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks, nothing open
+     - 264 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 1,277 s
+   * - ``signoff run signoff/kvs_eco.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - 1,293 s
+
+The whole of S7 ran from 10:41:29 to 14:23:40 UTC, 13,331 s. The layouts are those of runs B9, T27, E7 and P4, bit
+for bit: their DEF and netlists, and the three synthesized netlists, have the same SHA-256 as in the runs whose
+whole sign-off wrote runs/signoff.csv (partition DEF ``4d3ccf7d9cd7``, netlist ``61251ce8bbe7``; top DEF
+``f8b7d1ea46ef``, netlist ``32ba4f89507b``; ECO DEF ``b38b042af696``, netlist ``d5cb814ebb93``; spared partition DEF
+``0c5c5eed6bdf``, netlist ``87e05a54d4dc``). Of the 32 files of the hand-off manifest, 30 have the same SHA-256 as
+those that ``make handoff`` wrote on P4 and E7 in the project's working build. The two GDS files differ, and a
+comparison of them record by record, with the dates of the library and structure records set aside, found every
+record equal (3,081,294 records in the partition, 20,386,251 at the top).
+
+Verdict lines of ``make signoff``::
+
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kvs_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kvs_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs_eco_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+Verdict lines of the five release runs::
+
+    SIGNOFF PASS kvs_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs_eco_spares: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kvs_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record checks compared the figures with runs/signoff.csv and passed (14 items in each partition, 20 at each
+top). The two release 1.3 configurations wrote their rows in their own working runs (P4), so their record checks
+ran here for the first time. The frozen figures, from the sign-off::
+
+    kvs_bank_spares: PASS  frozen  5 of 5 items passed
+                     cells_added=250 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=5
+    kvs_eco_spares:  PASS  frozen  6 of 6 items passed (frozen.except allows 15 changes)
+                     cells_added=337 cells_removed=15 cells_resized=0 cells_moved=0 nets_rerouted=132
+
+The spare stage's comparison with B9 in ``make signoff``::
+
+    PASS: every start cell kept, only spare cells added
+    PASS: every row within 0.5 ps of the start
+    PASS: build/kvs_bank_spares/views/kvs_bank.lef has the pins and obstructions of build/kvs_bank/views/kvs_bank.lef
+    PASS: every arc within 0.5 ps of the start
+
+The project's own scripts on release 1.3's pair::
+
+    scan shift: PASS: 4 chains of kvs_bank, 2142 flops, shifted 1200 cycles, 10 spare flops outside the chains
+    scan shift: PASS: 17 chains of kvs, 20879 flops, shifted 2726 cycles, 34 spare flops outside the chains
+    xcheck: PASS: kvs_bank, 4 outputs (rd_data, rd_valid, scan_out, wc_credit) as required after a 50 ns reset
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid,
+            rreq_credit, wr_ready) as required after a 50 ns reset
+    slvt share: PASS: 0 of 10197 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: func SS, FF and shift SS, FF: result PASS each
+    level checks: utilization 54.50% (7357.7 of 13499.9 um2), target 54% +/- 3 points
+    level checks: PASS (0 faults)
+    cases: PASS: every case gave the expected verdict
+
+Releases 1.1 and 1.2 gave the figures of S6 in the same run (partition utilization 54.30%).
+
+Flat timing of the released layout, P4 in E7, on the sign-off parasitics, worst over the eight instances, in ps,
+functional mode. The shift tables give the same hold figures::
+
+    group      dir     setup at SS                  hold at FF                    spare_su SS  spare_ho SS  spare_ho FF
+    rc_*       in      618.9 u_bank4/rc_row[2]       51.4 u_bank2/rc_valid           433.1         77.1         25.7
+    wc_*       in      176.0 u_bank4/wc_data[160]    75.7 u_bank5/wc_data[226]        71.4        110.3         38.3
+    wc_credit  out     346.0 u_bank3/wc_credit[0]    74.5 u_bank5/wc_credit[1]       172.5         65.6         25.7
+    rd_*       out      79.3 u_bank4/rd_data[403]    55.3 u_bank3/rd_data[388]        34.4         39.4         24.8
+    rst_n      in      596.3 u_bank6/rst_n           54.9 u_bank4/rst_n              448.0         79.3         37.4
+    scan_in    in      226.8 u_bank1/scan_in[0]      45.8 u_bank0/scan_in[2]         114.2         60.0         28.7
+    scan_out   out     492.9 u_bank2/scan_out[3]     69.5 u_bank5/scan_out[1]        339.4         58.5         25.3
+    worst setup 25.2 ps (SS), worst hold 14.5 ps (FF)
+
+Every setup spare at SS and every hold spare at SS and FF is at least 0. The ECO's stage again reported the
+routed partition clock pins at 433.2 to 440.9 ps at SS, a spread of 7.7 ps against its limit of 9.7 ps.
+
+Not run in S7: the protocol models (``make model``), the spare sizing (``make bank-spare-sizing``, whose
+printout is recorded in *Partition spare cells by ECO on B9 (P1 to P4)*) and CI's early sign-off, which are not
+part of ``make signoff``; CI runs the latter on every landing.
+
