@@ -392,7 +392,8 @@ holds:
   placed or dropped. The transfer is counted under the ``wr_seq`` of its first beat.
 
 At that edge the block returns every physical page mapped by the sequence to the free pages, clears the
-sequence's eight table entries and both its lengths, and clears ``RELEASE_BUSY``. A request for the sequence
+sequence's eight table entries and both its lengths, and sets ``ERROR.RELEASE_DONE`` (see `Release done`_).
+``RELEASE_BUSY`` is registered from the pending release and falls at the next edge. A request for the sequence
 accepted at that edge or later sees an empty sequence. A beat accepted at that edge or later starts a transfer
 to the empty sequence.
 
@@ -403,7 +404,7 @@ its own data.
 A release waits for as long as you keep reading or writing the sequence, so stop both before you release it.
 A producer that stops in the middle of a transfer keeps the release pending. A core reset cancels a pending
 release. A write to ``RELEASE`` ends with ``pslverr`` = 1 and is ignored when a release is still pending at the
-edge at which the core executes the write.
+edge at which the core executes the write. A write that the core accepts clears ``RELEASE_DONE`` at that edge.
 
 
 APB registers
@@ -424,18 +425,19 @@ Undefined bits read 0, and writes to them are ignored.
    * - 0x000
      - ``ID``
      - read
-     - 0x4B56_5302
+     - 0x4B56_5303
      - Constant, the revision of the register map (see `Register map revisions`_)
    * - 0x004
      - ``IRQ_ENABLE``
      - read, write
      - 0 (``presetn``)
-     - Bits 5:0 enable the ``ERROR`` bit of the same number onto ``irq``
+     - Bits 6:0 enable the ``ERROR`` bit of the same number onto ``irq``
    * - 0x008
      - ``ERROR``
      - read, write 1 to clear
      - 0 (``rst_n``)
-     - Bit 0 ``BEAT_ORDER``, 1 ``SEQ_FULL``, 2 ``FILL_PAGE``, 3 ``NO_PAGE``, 4 ``READ_OVERRUN``, 5 ``ERROR_BEAT``
+     - Bit 0 ``BEAT_ORDER``, 1 ``SEQ_FULL``, 2 ``FILL_PAGE``, 3 ``NO_PAGE``, 4 ``READ_OVERRUN``, 5 ``ERROR_BEAT``,
+       6 ``RELEASE_DONE``
    * - 0x00C
      - ``STATUS``
      - read
@@ -525,28 +527,72 @@ the bit after it. An APB reset alone clears ``IRQ_ENABLE`` and the ``pclk`` copy
 After the APB reset the copy shows the bit again within 3 ``pclk`` cycles, and ``irq`` stays 0 until
 ``IRQ_ENABLE`` is written.
 
+Release done
+------------
+
+``RELEASE_DONE`` (bit 6) tells software that a release has taken effect, so that it need not poll ``STATUS``,
+whose reads take five wait states. It is an event, not a fault, but it follows the rules of bits 0 to 5, so that
+one interrupt service routine reads and clears both kinds.
+
+- It is set at the ``clk`` edge at which a release takes effect: the edge at which the pending release ends and
+  the sequence's pages return (see `Page release`_). ``STATUS.RELEASE_BUSY`` falls one edge later, since it is
+  registered from the pending release.
+- A read of ``ERROR`` shows it within 3 ``pclk`` cycles of that edge, and ``irq`` rises within 4 when bit 6 of
+  ``IRQ_ENABLE`` is 1.
+- A write of 1 to bit 6 of ``ERROR`` clears it. A release that takes effect at the edge at which the core
+  executes the clearing write leaves it set, as a fault does.
+- A write to ``RELEASE`` that the core accepts clears it at the edge at which the core executes the write, so a
+  set bit always belongs to the latest accepted release. No release can take effect at that edge, because the
+  core accepts a write to ``RELEASE`` only when no release is pending.
+- A write to ``RELEASE`` that is refused with ``pslverr`` = 1 sets and clears nothing. Neither does a pending
+  release that a core reset cancels.
+- A core reset clears it. An APB reset alone clears ``IRQ_ENABLE`` and the ``pclk`` copy, but not the bit in the
+  core, and the copy shows it again within 3 ``pclk`` cycles after the APB reset.
+
+Once software reads the bit as 1, a read of ``STATUS`` shows ``RELEASE_BUSY`` at 0, and the released sequence
+is empty for every request accepted from then on. A bit that is still set from an earlier release when software
+writes ``RELEASE`` again is cleared by that write if the core accepts it, and set again when the new release
+takes effect. Software that has written ``RELEASE`` and then reads ``RELEASE_DONE`` as 1 therefore knows that its
+own release has taken effect, provided that the write ended with ``pslverr`` = 0.
+
+The clearing edge of a write to ``ERROR`` or ``RELEASE`` is not visible at the ports. A testbench must accept
+``RELEASE_DONE`` as set after a clearing write of ``ERROR`` whenever the release could have taken effect between
+the first cycle of the write's ``psel`` and the write's completion.
+
 Register map revisions
 ----------------------
 
-The register map has two revisions, which software tells apart by ``ID``. This page describes revision 2. The
-fields of revision 1 read as in revision 2 except for the items in the table, and its other behaviour is the same.
+The register map has three revisions, which software tells apart by ``ID``. This page describes revision 3.
+The fields of revisions 1 and 2 read as in revision 3 except for the items in the table, and their other
+behaviour is the same. Release 1.1 of the block carries revision 1, releases 1.2 and 1.3 revision 2, and release
+1.4 revision 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 28 28 28
 
    * - Register
      - Revision 1
      - Revision 2
+     - Revision 3
    * - ``ID``
      - 0x4B56_5301
      - 0x4B56_5302
+     - 0x4B56_5303
    * - ``ERROR``
-     - Bits 4:0. Bit 5 reads 0, and a write of 1 to it is ignored.
-     - Bits 5:0, with bit 5 ``ERROR_BEAT``
+     - Bits 4:0. Bits 6:5 read 0, and a write of 1 to them is ignored.
+     - Bits 5:0, with bit 5 ``ERROR_BEAT``. Bit 6 reads 0, and a write of 1 to it is ignored.
+     - Bits 6:0, with bit 6 ``RELEASE_DONE``
    * - ``IRQ_ENABLE``
-     - Bits 4:0. Bit 5 reads 0, and writes to it are ignored.
-     - Bits 5:0
+     - Bits 4:0. Bits 6:5 read 0, and writes to them are ignored.
+     - Bits 5:0. Bit 6 reads 0, and writes to it are ignored.
+     - Bits 6:0
+
+Software written for an earlier revision does not run unchanged on revision 3 in every case. Every release
+now sets ``RELEASE_DONE``, so software that writes 1 to undefined bits of ``IRQ_ENABLE`` gets ``irq`` after the
+first release and keeps it high until it clears bit 6, and software that compares every bit of ``ERROR`` sees
+bit 6 after each release. A driver therefore writes 0 to undefined bits and masks ``ERROR`` to the bits that it
+handles, and a driver that does so runs on all three revisions.
 
 
 Where requests meet
@@ -610,6 +656,15 @@ may go either way, the table says that the order is free.
      - It uses the mapped page and allocates nothing.
    * - Fault and clearing write on one ``ERROR`` bit in the same cycle
      - The bit stays set.
+   * - Release that takes effect at the edge at which the core executes a clearing write of ``RELEASE_DONE``
+     - The bit stays set.
+   * - Write to ``RELEASE`` accepted while ``RELEASE_DONE`` is still set from an earlier release
+     - The bit is cleared at the edge at which the core executes the write, and set again when the new release
+       takes effect.
+   * - Write to ``RELEASE`` refused because a release is pending
+     - ``pslverr`` = 1. ``RELEASE_DONE`` keeps its value, and the pending release sets it when it takes effect.
+   * - Core reset while a release is pending
+     - The release is cancelled and does not set ``RELEASE_DONE``. The reset clears the bit.
    * - Access to ``STATUS``, ``RELEASE`` or ``SEQ_LENGTH``, or a write to ``ERROR``, while the core is in reset
      - ``pslverr`` = 1, ``prdata`` = 0 and no effect. See `Core reset`_.
    * - Read of ``ERROR`` while the core is in reset
