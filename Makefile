@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/bank_eco.mk
 include flow/bank_sizing.mk
+include flow/rev3.mk
 
 SIGNOFF := signoff
 SIGNOFF_CORES := 8
@@ -21,28 +22,31 @@ model:
 
 # Testbench on the RTL at both levels
 # The spared configurations take the RTL and bench of kvs_bank and kvs_eco, so their runs check lock and design.
-bench: eco-sources
+bench: eco-sources rev3-sources
 	$(SIGNOFF) run signoff/kvs_bank.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank-bench
 	$(SIGNOFF) run signoff/kvs.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-bench
 	$(SIGNOFF) run signoff/kvs_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco-bench
 	$(SIGNOFF) run signoff/kvs_bank_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank_spares-design
 	$(SIGNOFF) run signoff/kvs_eco_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco_spares-design
+	$(SIGNOFF) run signoff/kvs_rev3.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_rev3-bench
 
 # Mutants of the RTL at both levels
-mutants: eco-sources
+mutants: eco-sources rev3-sources
 	$(SIGNOFF) run signoff/kvs_bank.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank-mutants
 	$(SIGNOFF) run signoff/kvs.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-mutants
 	$(SIGNOFF) run signoff/kvs_eco.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco-mutants
+	$(SIGNOFF) run signoff/kvs_rev3.toml --only mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_rev3-mutants
 
 # Proof that the surviving top mutant changes no output, beside a mutated copy that must be refused
 mutant-proof:
 	env LIB_FILES="$(SLOW_LIBS)" THREADS=$(THREADS) $(MUTANT_PROOF)
 
 # Line and branch coverage at both levels
-coverage: eco-sources
+coverage: eco-sources rev3-sources
 	$(SIGNOFF) run signoff/kvs_bank.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank-coverage
 	$(SIGNOFF) run signoff/kvs.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-coverage
 	$(SIGNOFF) run signoff/kvs_eco.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco-coverage
+	$(SIGNOFF) run signoff/kvs_rev3.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_rev3-coverage
 
 # Constraints and taps before routing: the placed partition and the synthesized top
 early: $(BANK)/place.odb $(TOP)/synth.v $(ECO)/synth.v
@@ -54,22 +58,25 @@ early: $(BANK)/place.odb $(TOP)/synth.v $(ECO)/synth.v
 ci: bench mutants coverage ci-place early mutant-proof
 
 # Every level from a clean checkout to GDS, then the sign-off of each configuration and the project's own checks
-# Releases 1.1 (kvs_bank, kvs), 1.2 (kvs_eco, on B9) and 1.3 (kvs_bank_spares, kvs_eco_spares) are signed off.
+# Releases 1.1 (kvs_bank, kvs), 1.2 (kvs_eco, on B9), 1.3 (kvs_bank_spares, kvs_eco_spares) and 1.4 (kvs_rev3) are
+# signed off.
 # The partition's whole run goes to its default folder, where the top's levels check reads it.
 signoff: signoff-levels own-checks
 
-signoff-levels: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(TOP)/final.gds eco-sources eco-layout spares-layout
+signoff-levels: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(TOP)/final.gds eco-sources eco-layout spares-layout \
+  rev3-sources rev3-layout
 	$(SIGNOFF) run signoff/kvs_bank.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_eco.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_bank_spares.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_eco_spares.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kvs_rev3.toml -j $(SIGNOFF_CORES)
 
 # Scan shift through every chain, the four-state reset check, SLVT share, flat timing and the floorplan targets
-# The three releases' pairs are checked side by side, each pair's lines kept together in the log.
+# The four releases' pairs are checked side by side, each pair's lines kept together in the log.
 MACRO_MODEL := model/fakeram_256x128.v
 own-checks: signoff-levels
-	$(MAKE) --no-print-directory -j3 --output-sync=target own-checks-1.1 own-checks-1.2 own-checks-1.3
+	$(MAKE) --no-print-directory -j4 --output-sync=target own-checks-1.1 own-checks-1.2 own-checks-1.3 own-checks-1.4
 
 # Release 1.1: B9 and T27
 own-checks-1.1:
@@ -107,7 +114,20 @@ own-checks-1.3:
 	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank_spares --top-run build/signoff/kvs_eco_spares
 	$(MAKE) --no-print-directory test-bank-spares-check
 
-.PHONY: own-checks-1.1 own-checks-1.2 own-checks-1.3
+# Release 1.4: revision 3 in metal only on E7, with the spared partition
+# The spares that the change uses are clocked and chained, so the spare pattern finds only those that are left.
+own-checks-1.4:
+	python3 scripts/scan_shift.py --netlist $(REV3)/final.v --partition $(SPARED)/final.v --macro-model $(MACRO_MODEL) \
+	  --design designs/kvs_rev3.json --work $(REV3)/scan_shift $(ECO_SPARE_FLOPS)
+	python3 tools/xcheck/xcheck.py --netlist $(REV3)/final.v --partition $(SPARED)/final.v --macro-model $(MACRO_MODEL) \
+	  --design designs/kvs_rev3.json --work $(REV3)/xcheck
+	python3 scripts/slvt_share.py --def $(REV3)/final.def
+	TOP_RUN=build/signoff/kvs_rev3 BANK_RUN=build/signoff/kvs_bank_spares FLAT_OUT=build/flat_timing_rev3 \
+	  bash scripts/flat_timing.sh
+	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank_spares --top-run build/signoff/kvs_rev3
+	$(MAKE) --no-print-directory test-metal-check
+
+.PHONY: own-checks-1.1 own-checks-1.2 own-checks-1.3 own-checks-1.4
 
 clean:
 	rm -rf build/*
