@@ -8,7 +8,8 @@ R2-5 from a second review of the interface. Row MT-1 works through the one top m
 cannot catch, in the reset synchronizer's bypass cells. Rows RM2 and ECO-1 to ECO-8 come from the review of
 revision 2 of the register map, which release 1.2 makes by an ECO on the routed top of release 1.1, and rows SP-1
 and SP-2 from the review of the partition's spare cells, which release 1.3 adds by an ECO on the routed partition
-B9. No requirement was eased. In the last column a name such as
+B9. Rows MO-1 to MO-4 come from the review of revision 3 of the register map, which release 1.4 makes in metal only
+on E7 with the spine's spare cells. No requirement was eased. In the last column a name such as
 ``errors`` is a run of the top-level testbench (``+test=errors``), B1 and B2 are layout runs of the partition, and
 the two Murphi models are the message model and the pipeline model. *Sohar-KVS plan*, section Verification,
 lists what each testbench run drives.
@@ -260,3 +261,37 @@ lists what each testbench run drives.
        reaches ``wc_credit`` and ``rd_*``), each mapped by ``make bank-spare-sizing``, with a margin of at least
        13% over the largest case and a floor of 1% of the placed cells.
      - The sizing printout in *Partition spare cells by ECO on B9 (P1 to P4)*
+   * - MO-1
+     - Release 3 takes effect and sets ``RELEASE_DONE``. Before the bit is cleared, software writes ``RELEASE`` for
+       sequence 4, which is accepted while a read of sequence 4 is queued, polls ``ERROR``, sees the bit of release
+       3 and appends to sequence 4. The pending release then clears sequence 4 and the new tokens are lost.
+     - serious
+     - A write to ``RELEASE`` that the core accepts clears the bit at the edge at which it is executed, and a
+       refused one leaves it, so a set bit always belongs to the latest accepted release. No release can take
+       effect at that edge. *Sohar-KVS interface*, section Release done, states the promise as ``RELEASE_BUSY``
+       reading 0 once the bit reads 1.
+     - ``release_done`` of the revision 3 bench (a second release accepted while the first one's bit is set, with
+       the bit polled while the release is pending), ``equiv`` and ``bench`` of ``kvs_rev3``
+   * - MO-2
+     - The revision 2 bench with only the new ``ID`` compares all 32 bits of ``ERROR`` after a release and reads
+       0 where revision 3 reads 0x40. A revision 2 driver that writes 0xFFFF_FFFF to ``IRQ_ENABLE`` keeps ``irq``
+       high after the first release.
+     - serious
+     - The claim that revision 2 software runs unchanged is dropped. The register map revisions section says that
+       a driver writes 0 to undefined bits and masks ``ERROR`` to the bits that it handles. The revision 2 bench's
+       model sets bit 6 at each release and clears it at each accepted write to ``RELEASE``.
+     - Every run of the revision 2 bench on the revision 3 copy (``bench`` of ``kvs_rev3``, 16 items), of which
+       eight failed on ``ERROR`` before the model was updated
+   * - MO-3
+     - The plan named the edge at which the bridge's pending release ends and the one at which the registered
+       ``STATUS`` field falls as one edge.
+     - minor
+     - The set edge is the first, once, in *Sohar-KVS interface* (sections Page release and Release done) and in
+       the model. ``RELEASE_BUSY`` falls one edge later.
+     - ``release_done`` (the set edge against the credit of the last read that holds the release, and
+       ``RELEASE_BUSY`` read as 0 once the bit reads 1)
+   * - MO-4
+     - The back-to-back release run had no expected outcome.
+     - minor
+     - It is the case of MO-1: the second accepted write clears the bit, and the second release sets it again.
+     - ``release_done`` (the second release case)

@@ -8,6 +8,10 @@ eight bank partitions (``kvs_bank``, placed as ``u_bank0`` to ``u_bank7``) insid
 its power mesh from the chip's bumps and connect its pins on its west and east edges. What the ports do is
 specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS plan*.
 
+Release 1.4 is to carry partition run P4 and top run M13, revision 3 of the register map made in metal only on
+E7 (section `A change in metal only`_). M13 is signed off as ``kvs_rev3`` in the working build, and the release
+run of 1.4 is still to be made, so the figures below stay those of release 1.3 unless they name M13.
+
 Release 1.3 is partition run P4 and top run E7 of *Runs*. P4 is the routed partition B9 with five clusters of spare
 cells, added by an ECO that moved no cell of B9 and rerouted none of its wires (section `Changing the partition`_).
 E7 is the top of release 1.2, unchanged. Its DEF and netlist are checked against the SHA-256 sums of release run
@@ -773,6 +777,73 @@ first two columns, 104.8 um from cluster 1. A unit's nearest cluster below is th
 
 .. image:: images/kvs_eco_spares.png
    :alt: spine band of the ECO's layout with the spare clusters and the cells of the change highlighted
+
+A change in metal only
+----------------------
+
+Once the base layers of the top are fixed, a change of function is made with the spare cells and new wires alone:
+every cell of the start, fill included, keeps its type, name and place. Revision 3 of the register map
+(``RELEASE_DONE``) was made this way on E7 with P4, which gave layout M13 (*Metal-only change: revision 3 of the
+register map on E7*). A later change follows the same steps, with its own patches and configuration.
+
+#. The start. ``make rev3-layout`` rebuilds E7 and P4 from the unchanged sources and checks the SHA-256 of their
+   DEF and netlists against the release run that handed them over (``eco/rev3_start.sha256``, run S7). It stops on
+   any difference.
+#. The patches. The model and testbench change, then the RTL change, are patches in ``eco/`` that make applies
+   after revision 2's to a copy in ``build/rev3/src``. ``designs/kvs_rev3.json`` lists the copy.
+#. The cones (``scripts/metal_cones.py``). The copy is synthesized onto the spare cell types alone and compared,
+   register by register, with the start's own netlist, with ``scan_en`` and ``test_mode`` held at 0 and the scan
+   outputs left out. A solver proves every unchanged cone equal. Nets of the new cones that the start already has
+   are taken over, and a gate whose output is the complement of a start net becomes an inverter of that net.
+#. The assignment (``flow/kvs_rev3/assign.tcl``). Each new gate and flop takes the free spare nearest to the pins
+   that it connects, where a spare of another type may stand in with joined or tied inputs. Nets of x1 drivers
+   are kept short where the clusters allow. The change's loads on a start net of little setup slack, on a port
+   without a buffer, and on any net that a routed trial of the change takes past the slew limit, go through a
+   spare buffer of their own.
+#. The edit (``flow/kvs_rev3/edit.tcl``). The spares' inputs leave their tie net for the change's nets, and the
+   changed registers take their new cones. New flops join the clock leaf net and scan enable of a chained
+   register of their own clock and follow it in its chain, so no chain ends on a new flop. Gates of the old cones
+   that lose every load keep their place, their inputs go to the nearest tie net, and they count as spares from
+   then on. The edit fails if any cell was added, removed or changed.
+#. The route and the checks. Only the changed nets are routed, with every other wire held, as in the top's ECO.
+   The stage fails on a cell added, removed, resized, renamed or moved, on changed wiring outside the list of
+   changed nets, on a changed net closer to a clock net than that net's rule, and on a partition clock pin spread
+   more than 2 ps over E7's 7.7 ps, and reports the largest clock arrival change of a start register.
+#. The sign-off. ``signoff/kvs_rev3.toml`` signs off the result with a ``[frozen]`` table against E7 that keeps the
+   base layers and allows no cell added, removed, resized or moved, and ``make signoff`` runs the project's own
+   checks on it with P4.
+
+The spares that revision 3 uses, and those that it leaves (from ``build/kvs_rev3/reports/assignment_clusters.tsv``
+of M13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used by revision 3
+     - Left
+   * - 0
+     - 3 SDFHx1, 2 AOI21x1, 2 AOI22x1, 1 BUFx2, 2 INVx1, 5 NAND2x1, 6 NOR2x1, 4 OAI21x1, 3 OAI22x1
+     - 1 AO22x1, 1 BUFx2, 1 ICGx1, 4 INVx1
+   * - 1
+     - 2 SDFHx1, 2 AOI21x1, 2 AOI22x1, 1 BUFx2, 2 INVx1, 3 NAND2x1, 1 NOR2x1, 1 OAI21x1, 3 OAI22x1
+     - 1 AO22x1, 1 BUFx2, 1 ICGx1, 4 INVx1, 2 NAND2x1, 5 NOR2x1, 3 OAI21x1, 1 SDFHx1
+   * - 2 to 7
+     - none
+     - each 35, as placed
+
+Nine gates of revision 2's cones of ``irq`` and ``rdata_reg`` lost every load and now count as spares, in place
+near ``u_apb_regs`` with their inputs on the tie net of cluster 0, one of them on that of cluster 1
+(``build/kvs_rev3/reports/new_spares.tsv``): 3
+OA332x1, 2 AO32x1, an AO21x1 and 3 INVx1. The two clusters beside the bridge are
+nearly used up: a further change there takes its spares from cluster 2 and beyond, about 115 um from the bridge's
+registers, and needs its own taps on the long nets.
+
+.. image:: images/kvs_rev3_change.png
+   :alt: west end of the spine band of M13 with the changed nets, the spares used and the free spares highlighted
+
+The picture shows the west end of the band (x 0 to 200 um) in M13, drawn by ``make rev3-picture``: the 99
+changed nets, the spares that the change uses, the gates turned into spares and the free spares.
 
 Changing the partition
 ----------------------

@@ -1281,3 +1281,152 @@ B9, and top run E7 of release 1.2, merged with P4's GDS and timed with its views
      - 4,563 s, one after the other
 
 The layouts that S7 rebuilt are those of runs B9, T27, E7 and P4, bit for bit.
+
+Revision 3 of the register map, in metal only
+---------------------------------------------
+
+Revision 3 adds ``RELEASE_DONE``, bit 6 of ``ERROR`` (*Sohar-KVS interface*, section Release done), so that
+software need not poll ``STATUS``. Release 1.4 makes it on the released top E7, with the spared partition P4, in
+metal only: every cell of E7, fill included, keeps its type, name and place, and only connections and wires
+change. The RTL and testbench change is a pair of patches in ``eco/`` (``rev3_bench.patch``, then
+``rev3_rtl.patch``) that make applies after revision 2's to a copy in ``build/rev3/src``. The RTL patch ORs the
+bridge's ``release_valid`` into bit 6 of the error events and clears the bit when the core accepts a write to
+``RELEASE``. It widens the error copy, ``IRQ_ENABLE`` and the held write data by one bit, which gives five new flops:
+``error_flags[6]`` on ``clk``, and ``held_data[6]``, ``irq_enable[6]`` and the two synchronizer stages of the
+copy's bit 6 on ``pclk``.
+
+Sizing
+~~~~~~
+
+``make rev3-synth`` synthesizes the revision 3 copy twice, by the top's own script (the netlist that sign-off
+compares with) and onto the spine's spare types alone (``ECO_SPARE_TYPES``), as the spine's sizing target does.
+The stage then compares the second netlist with E7's own netlist, register by register, with ``scan_en`` and
+``test_mode`` held at 0 and the scan outputs left out, and proves with the solver that 8,179 of the 8,180 shared
+endpoints keep their cones. Three registers change (``irq``, ``rdata_reg[0]``, whose ``ID`` bit changes, and
+``rdata_reg[6]``), five are new, and the new cones end at 162 nets that E7 already has. The cones take 44 gates:
+4 AOI21x1, 1 AOI22x1, 1 INVx1, 12 NAND2x1, 15 NOR2x1, 5 OAI21x1 and 6 OAI22x1. Five of those gates are the
+complement of a net that E7 already has, so each is replaced by an inverter of that net, which drops six gates
+more. The change then takes 38 gates (4 AOI21x1, 1 AOI22x1, 6 INVx1, 7 NAND2x1, 10 NOR2x1, 4 OAI21x1 and 6 OAI22x1)
+and 5 flops.
+
+The first count did not fit the two clusters beside the bridge, which hold 10 NAND2x1 and 12 NOR2x1, and the
+next cluster east lies about 115 um from the bridge's logic. With five gates there, their wires crossed the clock
+trunks of the band, and four rounds of routing left six of them closer to a clock net than its rule (run M1 of
+*Metal-only change: revision 3 of the register map on E7*). The inverters, and a spare of another type where it
+lies nearer (a NAND2x1 as an OAI21x1 with its A inputs joined, a NOR2x1 as an AOI22x1 with both pairs joined, an
+inverter as a NAND2x1 with both inputs joined, each counted as 20 um of wire), keep the whole change in clusters 0
+and 1, so no long net crosses the band.
+
+Assignment
+~~~~~~~~~~
+
+Each gate and flop takes the free spare that can hold it nearest to the centre of the pins that its nets reach,
+shortest pairs first. Moves and swaps follow while they shorten the wire. Each net also counts 20 um for every fF
+by which its estimated load passes 15 fF (0.25 fF a um of wire, 0.6 fF a pin), so that the nets of x1 gates stay
+within one cluster where they can: an x1 gate reaches the slew limit of 320 ps at SS near 18 fF.
+
+Taps keep the change's wire off weak drivers. The change's loads on a start net take the output of a spare buffer
+of their own where the net's driver, smaller than x4, has less than 150 ps of setup slack at SS in E7: without
+it, the wire and pins that the change hung on the decode of the bridge's held command took the crossing from that
+command into ``clk`` from +103.7 ps to -136.0 ps (run M2). ``pwdata[6]``, which E7 left unread and unbuffered, gets
+a buffer too. Then up to three trials of the whole change, each routed and timed at SS with the taps of the trials
+before it, find the nets that it takes past the slew limit, and each gets a tap as well. In M13 the first trial
+found none, so the two taps are those of ``pwdata[6]`` and ``_08622_`` (21.9 ps of slack). The assignment, from the
+report of the stage (``bridge`` is ``u_apb_bridge``, ``regs`` is ``u_apb_regs``):
+
+========== ======= ======= ================ ==================================== ============
+Spare      Type    Cluster Takes            In the cone of                       Place (um)  
+========== ======= ======= ================ ==================================== ============
+spare_0_0  SDFHx1  0       register         bridge.held_data[6]                  46.2, 135.4
+spare_0_1  SDFHx1  0       register         regs.u_error_sync.stage1[6]          42.0, 134.6
+spare_0_2  SDFHx1  0       register         regs.irq_enable[6]                   43.3, 134.6
+spare_0_7  INVx1   0       INVx1            regs.irq_enable[6]                   38.2, 135.1
+spare_0_8  INVx1   0       INVx1            bridge.held_data[6]                  38.4, 135.1
+spare_0_10 NAND2x1 0       NAND2x1          regs.irq_enable[6]                   40.9, 135.4
+spare_0_11 NAND2x1 0       NAND2x1          regs.irq_enable[6]                   41.1, 135.1
+spare_0_12 NAND2x1 0       NAND2x1          regs.rdata_reg[0], regs.rdata_reg[6] 41.5, 135.1
+spare_0_13 NAND2x1 0       NAND2x1          regs.rdata_reg[6]                    41.8, 135.1
+spare_0_14 NAND2x1 0       NAND2x1          regs.irq_enable[6]                   42.1, 135.1
+spare_0_15 NOR2x1  0       NOR2x1           regs.rdata_reg[6]                    42.4, 135.1
+spare_0_16 NOR2x1  0       NOR2x1           regs.rdata_reg[0]                    42.8, 135.1
+spare_0_17 NOR2x1  0       NOR2x1           regs.irq_enable[6]                   41.3, 135.4
+spare_0_18 NOR2x1  0       NOR2x1           regs.irq                             43.1, 135.1
+spare_0_19 NOR2x1  0       NOR2x1           regs.u_error_sync.stage1[6]          43.4, 135.1
+spare_0_20 NOR2x1  0       NOR2x1           regs.rdata_reg[0]                    41.6, 135.4
+spare_0_21 AOI21x1 0       AOI21x1          regs.rdata_reg[0]                    42.0, 135.4
+spare_0_22 AOI21x1 0       AOI21x1          regs.irq                             42.4, 135.4
+spare_0_23 OAI21x1 0       OAI21x1          regs.rdata_reg[0]                    42.8, 135.4
+spare_0_24 OAI21x1 0       OAI21x1          regs.irq_enable[6]                   43.3, 135.4
+spare_0_25 OAI21x1 0       OAI21x1          regs.rdata_reg[6]                    43.7, 135.4
+spare_0_26 OAI21x1 0       NAND2x1 as OAI21 regs.rdata_reg[0], regs.rdata_reg[6] 43.8, 135.1
+spare_0_27 AOI22x1 0       NOR2x1 as AOI22  regs.u_error_sync.data_out[6]        44.8, 135.1
+spare_0_28 AOI22x1 0       AOI22x1          regs.rdata_reg[0]                    44.2, 135.4
+spare_0_29 OAI22x1 0       OAI22x1          regs.rdata_reg[0]                    45.3, 135.1
+spare_0_30 OAI22x1 0       OAI22x1          regs.irq                             44.7, 135.4
+spare_0_31 OAI22x1 0       OAI22x1          bridge.held_data[6]                  45.3, 135.4
+spare_0_33 BUFx2   0       buffer           tap of pwdata[6]                     40.6, 135.1
+spare_1_0  SDFHx1  1       register         regs.u_error_sync.data_out[6]        99.6, 142.7
+spare_1_1  SDFHx1  1       register         bridge.error_flags[6]                102.1, 140.3
+spare_1_4  INVx1   1       INVx1            bridge.error_flags[6]                113.7, 138.9
+spare_1_9  INVx1   1       INVx1            regs.rdata_reg[6]                    115.5, 136.2
+spare_1_11 NAND2x1 1       INVx1 as NAND2   bridge.error_flags[6]                101.0, 138.4
+spare_1_13 NAND2x1 1       INVx1 as NAND2   regs.rdata_reg[6]                    100.5, 136.8
+spare_1_14 NAND2x1 1       NAND2x1          regs.rdata_reg[6]                    100.8, 136.8
+spare_1_19 NOR2x1  1       NOR2x1           bridge.error_flags[6]                100.8, 140.3
+spare_1_21 AOI21x1 1       AOI21x1          regs.rdata_reg[6]                    99.1, 140.3
+spare_1_22 AOI21x1 1       AOI21x1          bridge.error_flags[6]                99.3, 113.5
+spare_1_23 OAI21x1 1       OAI21x1          bridge.error_flags[6]                99.6, 140.3
+spare_1_27 AOI22x1 1       NOR2x1 as AOI22  regs.irq                             101.6, 144.0
+spare_1_28 AOI22x1 1       NOR2x1 as AOI22  regs.irq                             102.2, 144.0
+spare_1_29 OAI22x1 1       OAI22x1          regs.irq                             102.1, 113.5
+spare_1_30 OAI22x1 1       OAI22x1          regs.irq                             99.0, 114.1
+spare_1_31 OAI22x1 1       OAI22x1          regs.rdata_reg[6]                    128.8, 135.9
+spare_1_34 BUFx2   1       buffer           tap of _08622_                       100.5, 140.3
+========== ======= ======= ================ ==================================== ============
+
+The new flops take the clock leaf net of a chained register of their own clock whose output drives the next scan
+input directly, chosen nearest to the flop counted with that scan input, and follow that register in its chain:
+``error_flags[6]`` after ``u_seq_state.committed_length[5]`` on a ``clk`` leaf, ``held_data[6]``,
+``irq_enable[6]`` and the first synchronizer stage after ``u_apb_regs.rdata_reg[10]`` on ``pclk``, and the second
+stage after ``u_apb_bridge.access_rdata[0]``. No chain ends on a synchronizer's first stage. The change's 85 nets
+reach 29 um at the median and 77 um at most (the half perimeter of a net's pins), the longest being a net of the
+``irq`` cone between the two clusters. Cluster 0 keeps 7 spares and cluster 1 keeps 18, and clusters 2 to 7 keep
+their 35 each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares left
+   * - 0
+     - 1 AO22x1, 1 BUFx2, 1 ICGx1, 4 INVx1
+   * - 1
+     - 1 AO22x1, 1 BUFx2, 1 ICGx1, 4 INVx1, 2 NAND2x1, 5 NOR2x1, 3 OAI21x1, 1 SDFHx1
+   * - 2 to 7, each
+     - 1 AO22x1, 2 AOI21x1, 2 AOI22x1, 2 BUFx2, 1 ICGx1, 6 INVx1, 5 NAND2x1, 6 NOR2x1, 4 OAI21x1, 3 OAI22x1,
+       3 SDFHx1
+
+Nine gates of revision 2's cones of ``irq`` and ``rdata_reg`` lose every load. They stay in place with their
+inputs on the nearest tie net and count as spares from now on (``build/kvs_rev3/reports/new_spares.tsv``).
+
+Stage and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make rev3-layout`` starts from E7 and P4 as make rebuilds them and checks the SHA-256 of their DEF and netlists
+against release run S7 (``eco/rev3_start.sha256``). The edit connects the spares by script on E7's routed
+database and fails if any cell was added, removed or changed. Only the changed nets are routed, with every other
+net held as special wiring, in rounds until none lies closer to a clock net than that clock net's rule, as
+revision 2's ECO did. No fill is added or moved. The stage fails on a cell added, removed, resized, renamed or
+moved (fill included), on a changed wire outside the list of changed nets, and on a routed partition clock pin
+spread more than 2 ps over E7's 7.7 ps. It reports the largest change of a start register's clock arrival at SS
+and FF, and the worst paths through the change in both modes. ``make test-metal-check`` shows each of these checks
+failing on a bad input. Repair adds no cell, so slew, capacitance, setup and hold rest on the choice of spare,
+clock leaf and tap.
+
+The sixth sign-off configuration, ``kvs_rev3``, includes the top's locked limits and the bump map, names the
+revision 3 copy and its synthesis, the stage's DEF and a GDS of its own merged with P4's, and P4's views. Its
+``[frozen]`` table has E7's DEF as start and keeps ports, pins, pin order, outline, placement and base layers, with
+the goals cells added, removed, resized and moved at 0, and nets rerouted at most the 108 changed nets that the
+stage lists with their reasons. ``pwdata[6]`` is read now and leaves the unread-input list, and the crossings name
+the spare flops that carry bit 6 of the error flags and of the held data. The five configurations of releases 1.1
+to 1.3 stay as they are.

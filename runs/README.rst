@@ -10,7 +10,8 @@ option, which later runs and releases compare with (B8 and T17 until release 1.0
 (configuration ``kvs_eco``), and those of the partition ECO run P4 and of E7 with it (configurations
 ``kvs_bank_spares`` and ``kvs_eco_spares``). flat_timing.rst is the flat timing summary per instance of the
 released layouts P4 and E7, and release.rst records the release runs S2 to S7. eco_register_map.rst records the
-ECO runs E1 to E7, and bank_spares.rst the partition ECO runs P1 to P4.
+ECO runs E1 to E7, bank_spares.rst the partition ECO runs P1 to P4, and metal_rev3.rst the metal-only runs M1 to
+M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +518,56 @@ ECO runs E1 to E7, and bank_spares.rst the partition ECO runs P1 to P4.
      - 0 beyond stock markers
      - as B9, 1,687.7 um2 cells
      - bank_spares.rst
+   * - M1
+     - kvs_rev3: revision 3 in metal only on E7, nearest spare of the gate's own type, five gates in cluster 2
+     - connections, route of the changed nets: six nets too close to a clock net after four rounds
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not checked
+     - as E7, no cell added or moved
+     - metal_rev3.rst
+   * - M2
+     - kvs_rev3: stand-ins of other types, the change in clusters 0 and 1
+     - edit, route, flow timing
+     - -136.0
+     - -588.5
+     - +19.0 (FF)
+     - 0
+     - not checked
+     - as E7
+     - metal_rev3.rst
+   * - M5
+     - kvs_rev3: complements of E7 nets as inverters, taps on nets of little slack (make)
+     - stage, whole sign-off (FAIL: slew at 29 pins, pwdata[6] unbuffered)
+     - +25.1
+     - 0
+     - +19.0 (FF)
+     - 0
+     - 0 beyond stock markers
+     - as E7
+     - metal_rev3.rst
+   * - M12
+     - kvs_rev3: routed trials tapping the nets over the slew limit
+     - stage, sign-off stopped on equiv (a scan link buffer moved)
+     - +9.5 flow
+     - 0
+     - +18.0 flow (FF)
+     - 0
+     - not checked
+     - as E7
+     - metal_rev3.rst
+   * - M13
+     - kvs_rev3: new flops chained only at direct scan links
+     - stage, whole sign-off of kvs_rev3 (PASS, --record), scan shift (PASS)
+     - +21.9
+     - 0
+     - +23.0 (FF)
+     - 0
+     - 0 beyond stock markers
+     - as E7, no cell added, removed, resized or moved
+     - metal_rev3.rst
    * - S6
      - release 1.2: make signoff from a clean checkout of 5769b1e and an empty build folder
      - whole sign-off of kvs_bank, kvs and kvs_eco and own scripts on both tops (PASS), make handoff, --release

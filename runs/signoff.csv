@@ -77,3 +77,21 @@ kvs_eco_spares,setup_slack_ns,0.023575
 kvs_eco_spares,synth_cells,17673
 kvs_eco_spares,timed_endpoints,20636
 kvs_eco_spares,wire_length_um,840216
+kvs_rev3,bench_page_cross_stall_cycles,0
+kvs_rev3,bench_read_beats_per_1024,1024
+kvs_rev3,bench_read_latency_cycles,7
+kvs_rev3,bench_workload_window_end_ns,2263
+kvs_rev3,bench_workload_window_start_ns,1298
+kvs_rev3,cell_area_um2,3784.59
+kvs_rev3,core_area_um2,153108
+kvs_rev3,die_area_um2,153108
+kvs_rev3,excepted_endpoints,7766
+kvs_rev3,exceptions,15
+kvs_rev3,hold_slack_ns,0.022978
+kvs_rev3,max_delays_ns,10.943
+kvs_rev3,period_ns,0.943
+kvs_rev3,power_mw,270.895
+kvs_rev3,setup_slack_ns,0.021899
+kvs_rev3,synth_cells,17559
+kvs_rev3,timed_endpoints,20656
+kvs_rev3,wire_length_um,842488
