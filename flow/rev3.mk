@@ -258,8 +258,9 @@ $(REV3)/final.gds: $(REV3_STAMPS)/gds.hash
 	  -rd gds_files="$(BANK_GDS_CELLS)" -rd block_files=$(SPARED)/final.gds -rd allow_empty='fakeram_.*')
 	@grep -h "^gds:" $(REV3_LOGS)/gds.log
 
-# Everything of the change: cones, assignment, edit, route, checks, timing and stream
-rev3-layout: $(REV3)/final.gds $(REV3_REPORTS)/final.summary rev3-spread rev3-arrivals
+# Everything of the change: cones, assignment, edit, route, checks, timing and stream, and the synthesis that
+# sign-off compares it with
+rev3-layout: $(REV3)/final.gds $(REV3_REPORTS)/final.summary rev3-spread rev3-arrivals $(REV3)/synth.v
 
 .PHONY: rev3-layout
 

@@ -180,6 +180,11 @@ Its figures: setup +21.9 ps and hold +23.0 ps over both modes and corners (E7 wi
 timed endpoints, 270.9 mW. The ``[frozen]`` check against E7 kept ports, pins, pin order, outline, placement and
 base layers, with no cell added, removed, resized or moved and 108 nets rerouted.
 
+With ``build/kvs_rev3`` and ``build/rev3`` removed, ``make rev3-layout`` rebuilt M13 bit for bit in 6.3 minutes
+(DEF ``a0e4ae57404d``, netlist ``e6d65ed6b05b``). That rebuild left out the synthesis that ``kvs_rev3`` compares
+with, since no rule of the stage asked for it, so a clean ``make signoff`` would have stopped at it. It is now a
+prerequisite of ``make rev3-layout``, and a second run built it with the same SHA-256 (``a92a480e476d``).
+
 Own scripts on M13 with P4
 ==========================
 
