@@ -33,11 +33,13 @@ pins, budgets, clock tree and scan chains of B9. Every other figure names the ru
 Hand-off views
 ==============
 
-``make handoff`` writes the views of release 1.3 into ``build/handoff/``, those of the partition from P4
-(``build/kvs_bank_spares``) and those of the top from E7 with the views of P4 (``build/kvs_eco_spares``). The
-top's folder holds a copy of the database, DEF and netlist of E7, its own final timing with the Liberty views of
-P4, and the top's views written from that timing. The hand-off holds the same 32 files as in release 1.2, and the
-flat timing summary is that of P4 in E7.
+``make handoff`` writes the views that release 1.4 is to hand over into ``build/handoff/``, those of the
+partition from P4 (``build/kvs_bank_spares``) and those of the top from M13 (``build/kvs_rev3``), timed with the
+views of P4. Release 1.3 handed over E7 with P4 from ``build/kvs_eco_spares`` in the same way. The top's folder
+holds the database, DEF and netlist of the layout, its own final timing with the Liberty views of P4, and the top's
+views written from that timing. The hand-off holds the same 32 files as in release 1.2, and the flat timing summary
+is that of P4 in the top. The figures of the views below are those of release 1.3 (E7 with P4) until the release
+run of 1.4 has made them for M13.
 
 Against release 1.1, the top's views carry revision 2 of the register map and the spare cells of the spine band
 (section `Changing the released top`_) on the outline and pins of release 1.1. Against release 1.2, the top's

@@ -427,9 +427,9 @@ top-layout: $(TOP)/final.gds $(TOP_REPORTS)/final.summary
 
 # Abstract and timing models of the top, one corner a session
 # Each corner times the partition by its own view and reads the wires that the final timing extracted. Release
-# 1.3 hands over the spared partition and the top E7 of release 1.2 with it (flow/bank_eco.mk).
+# 1.4 hands over the spared partition and revision 3 made in metal only on E7 with it (flow/rev3.mk).
 HANDOFF_BANK := build/kvs_bank_spares
-HANDOFF_TOP := build/kvs_eco_spares
+HANDOFF_TOP := build/kvs_rev3
 HANDOFF_VIEWS := $(HANDOFF_BANK)/views
 TOP_VIEWS := $(HANDOFF_TOP)/views
 TOP_VIEWS_ENV = $(TOP_ENV) PARTITION_VIEWS=$(HANDOFF_VIEWS) MACRO_LEFS=$(HANDOFF_VIEWS)/kvs_bank.lef BUILD_DIR=$(HANDOFF_TOP)
