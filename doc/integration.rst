@@ -8,9 +8,14 @@ eight bank partitions (``kvs_bank``, placed as ``u_bank0`` to ``u_bank7``) insid
 its power mesh from the chip's bumps and connect its pins on its west and east edges. What the ports do is
 specified in *Sohar-KVS interface*, and how the block is built in *Sohar-KVS plan*.
 
-Release 1.4 is to carry partition run P4 and top run M13, revision 3 of the register map made in metal only on
-E7 (section `A change in metal only`_). M13 is signed off as ``kvs_rev3`` in the working build, and the release
-run of 1.4 is still to be made, so the figures below stay those of release 1.3 unless they name M13.
+Release 1.4 is partition run P4 and top run M13 of *Runs*: revision 3 of the register map, made in metal only on E7
+with the spare cells of its spine band (section `A change in metal only`_). M13 keeps every cell of E7, fill
+included, with its type, name and place, and changes only the wiring of 108 nets. Its sign-off in release run S8
+differs from that of E7 with P4 by hundredths of a ps in the ``clk`` arrivals, by 1.2 ps in the mean ``pclk``
+arrival (100.7 against 99.5 ps at SS), by 0.6 pF of wire and by under 0.01 mW of power, and in its slacks (setup
++21.9 against +23.6 ps at SS, hold +23.0 against +23.2 ps at FF). A figure below that names E7 therefore holds for
+M13 unless the section gives M13's own. ``make signoff`` signs off M13 as a sixth configuration, ``kvs_rev3``,
+beside the five of releases 1.1 to 1.3.
 
 Release 1.3 is partition run P4 and top run E7 of *Runs*. P4 is the routed partition B9 with five clusters of spare
 cells, added by an ECO that moved no cell of B9 and rerouted none of its wires (section `Changing the partition`_).
@@ -33,25 +38,24 @@ pins, budgets, clock tree and scan chains of B9. Every other figure names the ru
 Hand-off views
 ==============
 
-``make handoff`` writes the views that release 1.4 is to hand over into ``build/handoff/``, those of the
-partition from P4 (``build/kvs_bank_spares``) and those of the top from M13 (``build/kvs_rev3``), timed with the
-views of P4. Release 1.3 handed over E7 with P4 from ``build/kvs_eco_spares`` in the same way. The top's folder
+``make handoff`` writes the views of release 1.4 into ``build/handoff/``, those of the partition from P4
+(``build/kvs_bank_spares``) and those of the top from M13 (``build/kvs_rev3``), timed with the views of P4.
+Release 1.3 handed over E7 with P4 from ``build/kvs_eco_spares`` in the same way. The top's folder
 holds the database, DEF and netlist of the layout, its own final timing with the Liberty views of P4, and the top's
 views written from that timing. The hand-off holds the same 32 files as in release 1.2, and the flat timing summary
-is that of P4 in the top. The figures of the views below are those of release 1.3 (E7 with P4) until the release
-run of 1.4 has made them for M13.
+is that of P4 in the top. The figures of the views below are those of release 1.4 (P4 and M13, release run S8).
 
 Against release 1.1, the top's views carry revision 2 of the register map and the spare cells of the spine band
-(section `Changing the released top`_) on the outline and pins of release 1.1. Against release 1.2, the top's
-layout is unchanged, and the partition's GDS, netlist and SPEF carry its spare cells (section
-`Changing the partition`_). The partition's LEF abstract has the pins and obstructions of B9. It lists the supply
-pins first, because the layout of P4 is read from DEF, but the shapes of every pin are those of B9. The
-partition's Liberty arcs lie within 0.16 ps of those of B9.
+(section `Changing the released top`_) on the outline and pins of release 1.1, and, against release 1.3, revision 3
+in metal only (section `A change in metal only`_). Against release 1.2, the top's cells are unchanged, and the
+partition's GDS, netlist and SPEF carry its spare cells (section `Changing the partition`_). The partition's LEF
+abstract has the pins and obstructions of B9. It lists the supply pins first, because the layout of P4 is read from
+DEF, but the shapes of every pin are those of B9. The partition's Liberty arcs lie within 0.16 ps of those of B9.
 
 ``MANIFEST.txt`` in that folder lists each file with its size, SHA-256 digest and run, and the commit that wrote the
 folder with any files that differed from it. Take the files of one manifest together, because the top is built on
 the partition's abstract and timing views of the same pair of runs. Before it copies anything, ``make handoff``
-holds both abstracts to the floorplan and times both levels flat. In release run S7, on P4 and E7, both abstracts
+holds both abstracts to the floorplan and times both levels flat. In release run S8, on P4 and M13, both abstracts
 passed their checks and flat timing passed in both modes at SS and FF.
 
 .. list-table::
@@ -89,7 +93,7 @@ driver and you add your own.
 
 The top's netlist holds each partition as an instance of ``kvs_bank``. To time across both levels, read it with
 the partition's netlist and SPEF in all eight instances, as the flat timing summary does. *Flat timing summary
-(runs P4 and E7)* gives the summary of release 1.3 as a table.
+(runs P4 and M13)* gives the summary of release 1.4 as a table.
 
 The SDC files of both levels take the reference of each port delay from the sign-off command's SDC procedure
 (``at_mean_arrival``), which names the register clock pin nearest the mean clock arrival. Outside this
@@ -336,7 +340,8 @@ The block has two clocks, ``clk`` (943 ps) and ``pclk`` (10 ns), asynchronous to
 the ``shift`` mode. The ``clk`` tree starts at the west pin, runs a trunk along the spine band and drops to each
 partition's ``clk`` pin. The trunk runs in the middle of the cell row that holds the clock pin, between the via
 pads of the power grid on the row boundaries. The ``pclk`` tree stays local to the APB logic at the west end. The
-table gives the insertion delay from each clock pin to the registers, from the flow's clock reports of E7.
+table gives the insertion delay from each clock pin to the registers, from the flow's clock reports of E7, and
+those of M13 where its new flops moved them.
 
 .. list-table::
    :header-rows: 1
@@ -367,10 +372,22 @@ table gives the insertion delay from each clock pin to the registers, from the f
      - 104.5 to 111.1 ps
      - 77.5 to 82.9 ps
      - 62.1 to 66.9 ps
+   * - ``clk``
+     - M13: late arrival, least and most over 3,634 registers
+     - 580.7 to 608.2 ps
+     - 457.8 to 483.8 ps
+     - 387.6 to 411.3 ps
+   * - ``pclk``
+     - M13: late arrival, least and most over 118 registers; the latest is a new flop, bit 6 of the error copy's
+       second stage (``spare_1_0``)
+     - 104.5 to 116.9 ps
+     - 77.5 to 87.9 ps
+     - 62.1 to 71.4 ps
 
-Sign-off of E7 reads the mean arrival of ``clk`` as 557.9, 445.1 and 380.4 ps, and of ``pclk`` as 99.5, 74.5
-and 60.3 ps, at SS, TT and FF. It holds the port registers of ``clk`` within 14.6 ps of their mean at SS (limit
-47.15 ps), and the worst clock-pin slew is 29.3 ps at TT (limit 60 ps).
+Sign-off of E7 reads the mean arrival of ``clk`` as 557.9, 445.1 and 380.4 ps, and of ``pclk`` as 99.5, 74.5 and
+60.3 ps, at SS, TT and FF; sign-off of M13 (S8) reads ``clk`` as 558.0, 445.1 and 380.4 ps, and ``pclk`` as 100.7,
+75.3 and 60.9 ps. It holds the port registers of ``clk`` within 14.6 ps of their mean at SS (limit 47.15 ps), and
+the worst clock-pin slew is 29.3 ps at TT (limit 60 ps).
 
 The port budgets count from the mean arrival at the block's port registers. Balance the block's ``clk`` pin as
 a sink whose insertion delay is the mean above, against the chip's registers that drive or capture the block's
@@ -507,22 +524,23 @@ is 5% early and late.
      - see `Resets`_
      -
 
-The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of B9 in E7, the
-worst path from or to a top port has +19.3 ps of setup at SS and +28.6 ps of hold at FF in the ``func`` mode.
+The time left inside is derived in *Sohar-KVS plan*, section Timing budgets. In the flat timing of P4 in M13 that
+``make handoff`` writes (S8), the worst path from or to a top port has +13.7 ps of setup at SS, from ``wr_valid`` to
+``wr_ready``'s register, and +28.7 ps of hold at FF in the ``func`` mode; in P4 in E7 it had +19.3 and +28.6 ps.
 
-The partition's constraints give the outside a share of the period, counted from the mean clock arrival at its
-pin registers: 65% for most pins, 72% for the write row and data and 79% for the read data. These are the shares
-of the one budget revision (*Sohar-KVS plan*, section Budget revision), and the ``shift`` mode gives the same
-shares of its 10 ns period. The top's flow holds the spine inside them on both sides. Its setup repair times each
-partition by a budget view at SS, and its hold repair by a hold budget view at SS and at FF, in which each pin's
-hold and least clock-to-output times are moved by the pin's hold slack at the partition's own budgets. The spine
-therefore gives each partition pin at least the least outside delay of the table below. Flat timing fails where
-the spare that the spine leaves a port group is negative, for setup at SS and for hold at SS and FF. In the flat
-timing of P4 in E7 that ``make handoff`` writes, the least setup spare at SS is +71.1 ps on ``wc_*``, +21.7 ps on
-``rd_*`` and +107.3 ps on ``scan_in``, and the least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF.
-B9 in E7 (release 1.2) gave +70.4 ps, +22.4 ps, +106.6 ps and +26.0 ps. The setup spares differ by the
-partition's slack alone at its budgets, whose reference register differs between B9 and P4 (section `What was
-not run or rests on estimates`_).
+The partition's constraints give the outside a share of the period, counted from the mean clock arrival at its pin
+registers: 65% for most pins, 72% for the write row and data and 79% for the read data. These are the shares of the
+one budget revision (*Sohar-KVS plan*, section Budget revision), and the ``shift`` mode gives the same shares of its
+10 ns period. The top's flow holds the spine inside them on both sides. Its setup repair times each partition by a
+budget view at SS, and its hold repair by a hold budget view at SS and at FF, in which each pin's hold and least
+clock-to-output times are moved by the pin's hold slack at the partition's own budgets. The spine therefore gives
+each partition pin at least the least outside delay of the table below. Flat timing fails where the spare that the
+spine leaves a port group is negative, for setup at SS and for hold at SS and FF. In the flat timing of P4 in M13
+that ``make handoff`` writes (S8), the least setup spare at SS is +71.1 ps on ``wc_*``, +21.7 ps on ``rd_*`` and
++102.4 ps on ``scan_in``, and the least hold spare is +26.0 ps, on ``rd_*`` and ``scan_out`` at FF. P4 in E7
+(release 1.3) gave +71.1 ps, +21.7 ps, +107.3 ps and +26.0 ps, and B9 in E7 (release 1.2) +70.4 ps, +22.4 ps, +106.6
+ps and +26.0 ps. The setup spares differ by the partition's slack alone at its budgets, whose reference register
+differs between B9 and P4 (section `What was not run or rests on estimates`_).
 
 .. list-table::
    :header-rows: 1
@@ -554,19 +572,19 @@ not run or rests on estimates`_).
 Liberty views
 =============
 
-The Liberty views of both levels are written from the routed layout in the ``func`` mode, one corner a session,
-from the ``views`` constraints and the extracted wires of that corner. They leave out three margins that the
-routed timing of each level holds: the 28 ps setup uncertainty, the 8 ps hold uncertainty and the 5% OCV derate of
-the clock-to-output paths. ``make liberty-compare`` times each level's routed layout the way its views were
-written and compares every setup, hold, clock-to-output and least clock-to-output arc of every port at SS, TT and
-FF. For release 1.3 it writes ``build/kvs_eco_spares/reports/liberty_compare.txt`` for the top and
+The Liberty views of both levels are written from the routed layout in the ``func`` mode, one corner a session, from
+the ``views`` constraints and the extracted wires of that corner. They leave out three margins that the routed
+timing of each level holds: the 28 ps setup uncertainty, the 8 ps hold uncertainty and the 5% OCV derate of the
+clock-to-output paths. ``make liberty-compare`` times each level's routed layout the way its views were written and
+compares every setup, hold, clock-to-output and least clock-to-output arc of every port at SS, TT and FF. For
+release 1.4 it writes ``build/kvs_rev3/reports/liberty_compare.txt`` for the top and
 ``build/kvs_bank_spares/reports/liberty_compare.txt`` for the partition, and it fails on a missing file, port, arc
 or table.
 
-The figures below come from ``make handoff`` on P4 and on E7 timed with the views of P4 (release 1.3). Each figure
-is the view's value less the routed value, the worst port of the level, and names that port. The same comparison
-on B9 and E7 (release 1.2, release run S6) gave the same figures at every corner, and the partition's arcs of P4
-lie within 0.16 ps of those of B9 (section `Changing the partition`_).
+The figures below come from ``make handoff`` on P4 and on M13 timed with the views of P4 (release 1.4, release run
+S8). Each figure is the view's value less the routed value, the worst port of the level, and names that port. The
+same comparison on P4 and E7 (release 1.3, S7) and on B9 and E7 (release 1.2, S6) gave the same figures at every
+corner, and the partition's arcs of P4 lie within 0.16 ps of those of B9 (section `Changing the partition`_).
 
 .. list-table::
    :header-rows: 1
@@ -660,13 +678,13 @@ returns its input inverted.
      - Path
      - Flops
      - Output
-   * - 0, 4 and 8
+   * - 0, 4, 8 and 10
      - ``clk``
-     - A share of the spine and chains 0 and 1 of ``u_bank0`` (chain 0), ``u_bank2`` (chain 4) or ``u_bank4``
-       (chain 8)
-     - 1,297, 1,297 and 1,299
+     - A share of the spine and chains 0 and 1 of ``u_bank0`` (chain 0), ``u_bank2`` (chain 4), ``u_bank4``
+       (chain 8) or ``u_bank5`` (chain 10)
+     - 1,297, 1,297, 1,299 and 1,299
      - inverted
-   * - c = 1 to 3, 5 to 7, 9 to 15
+   * - c = 1 to 3, 5 to 7, 9, 11 to 15
      - ``clk``
      - A share of the spine and two chains of ``u_bankB`` with B = c div 2, first its chain 2 x (c mod 2) and
        then its chain 2 x (c mod 2) + 1
@@ -675,7 +693,7 @@ returns its input inverted.
    * - 16
      - ``pclk``
      - The ``pclk`` registers of the spine
-     - 112
+     - 116
      - true
    * - Partition 0 to 3
      - ``clk``
@@ -684,15 +702,18 @@ returns its input inverted.
      - 0 and 2 inverted
 
 The ports of each ``clk`` chain stand at the end of the block nearer its partition, so chains 4 to 7 and 12 to 15
-(through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7``) enter and leave at the east edge, and all other
-test ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T27 and B9 and from the
-ECO, which puts each new flop of revision 2 into the chain of the nearest bit of the same register (E7). Against
-release 1.1, chain 8 has one flop more and now returns its input inverted, and chain 16 has four more. The spare
-flops of the spine band stay outside the chains (section `Spare cells`_), and so do those of the partition in
-release 1.3 (section `Changing the partition`_). The scan shift simulation shifted through the 4 chains of P4
-and the 17 chains of E7 (20,879 flops) in release run S7, with the 34 spare flops listed outside them, and passed.
-The longest chain takes 1,299 shift cycles, which is 12.99 us at 10 ns. The ``shift`` mode met timing at 10 ns in
-E7 with +5,734.3 ps of setup at SS and +23.2 ps of hold at FF.
+(through ``u_bank2``, ``u_bank3``, ``u_bank6`` and ``u_bank7``) enter and leave at the east edge, and all other test
+ports are on the west edge (see `Pins`_). The lengths come from the scan stitching of T27 and B9 and from the ECO,
+which puts each new flop of revision 2 into the chain of the nearest bit of the same register (E7), and from the
+metal-only change, which puts each new flop of revision 3 after a register of its own clock that is directly linked
+in a chain (M13). Against release 1.1, chain 8 has one flop more and now returns its input inverted, and chain 16
+has four more (E7); against release 1.3, chain 10 has one flop more and returns its input inverted, and chain 16 has
+four more again (M13). The spare flops of the spine band stay outside the chains (section `Spare cells`_), and so do
+those of the partition in release 1.3 (section `Changing the partition`_). The scan shift simulation shifted through
+the 4 chains of P4 and the 17 chains of M13 (20,884 flops) in release run S8, with the 29 spare flops left listed
+outside them, and passed, as it did through those of E7 (20,879 flops, 34 spare flops) in S7. The longest chain
+takes 1,299 shift cycles, which is 12.99 us at 10 ns. The ``shift`` mode met timing at 10 ns in M13 with +5,370.6 ps
+of setup at SS and +23.0 ps of hold at FF (sign-off, S8), and in E7 with +5,734.3 ps and +23.2 ps.
 
 
 Changing the released top
@@ -834,12 +855,11 @@ of M13):
      - none
      - each 35, as placed
 
-Nine gates of revision 2's cones of ``irq`` and ``rdata_reg`` lost every load and now count as spares, in place
-near ``u_apb_regs`` with their inputs on the tie net of cluster 0, one of them on that of cluster 1
-(``build/kvs_rev3/reports/new_spares.tsv``): 3
-OA332x1, 2 AO32x1, an AO21x1 and 3 INVx1. The two clusters beside the bridge are
-nearly used up: a further change there takes its spares from cluster 2 and beyond, about 115 um from the bridge's
-registers, and needs its own taps on the long nets.
+Nine gates of revision 2's cones of ``irq`` and ``rdata_reg`` lost every load and now count as spares, in place near
+``u_apb_regs`` with their inputs on the tie net of cluster 0, one of them on that of cluster 1
+(``build/kvs_rev3/reports/new_spares.tsv``): 3 OA332x1, 2 AO32x1, an AO21x1 and 3 INVx1. The two clusters beside the
+bridge are nearly used up: a further change there takes its spares from cluster 2 and beyond, about 115 um from the
+bridge's registers, and needs its own taps on the long nets.
 
 .. image:: images/kvs_rev3_change.png
    :alt: west end of the spine band of M13 with the changed nets, the spares used and the free spares highlighted
@@ -1048,11 +1068,12 @@ What was not run or rests on estimates
        and LVS.
    * - TT not timed flat
      - Flat timing ran at SS and FF in both modes. At TT each level was timed alone by sign-off, with +78.3 ps
-       of setup in B9 and +158.4 ps in E7 (``func``).
+       of setup in B9, +158.4 ps in E7 and +147.6 ps in M13 (``func``).
    * - Partitions timed as abstracts
-     - The top's sign-off (E7) times each partition by its Liberty view, which is written from the routed
-       partition in the ``func`` mode, that of B9 in ``kvs_eco`` and that of P4 in ``kvs_eco_spares``. Only the
-       flat timing of B9 or P4 in E7 times the partitions from their netlist and SPEF. The top's LVS traced the
+     - The top's sign-off (E7, M13) times each partition by its Liberty view, which is written from the routed
+       partition in the ``func`` mode, that of B9 in ``kvs_eco`` and that of P4 in ``kvs_eco_spares`` and
+       ``kvs_rev3``. Only the flat timing of B9 or P4 in E7 or M13 times the partitions from their netlist and
+       SPEF. The top's LVS traced the
        partitions to their pins only, and the top's power counts each partition at the 32.29 mW of B9.
    * - Liberty views
      - Both levels' views were compared arc by arc with their routed timing at SS, TT and FF (section Liberty
@@ -1062,7 +1083,7 @@ What was not run or rests on estimates
        flops. No figure on this page times that path against its 943 ps bound (E7).
    * - Extraction corners
      - The SPEF of SS, TT and FF come from one set of extraction rules and have the same wire capacitance
-       (133.6 pF in E7, 16.9 pF in B9). Only the cells differ between corners.
+       (133.6 pF in E7, 134.2 pF in M13, 16.9 pF in B9). Only the cells differ between corners.
    * - DRC, LVS and antennas
      - The DRC deck ran on 318 of the top's 1,586 windows (E7) and on 36 of the partition's 140 (B9). It left
        517,357 markers at the top and 12,861 in the partition unjudged, in rules that stock blocks also break.
@@ -1073,7 +1094,9 @@ What was not run or rests on estimates
        cycle with ``test_mode`` at 1 is not a constrained mode either. ``scan_en`` reaches 3,738 scan flops,
        16 clock gates and the eight partitions through 209 buffers in 25 levels (T27). The ECO joins each of
        its 5 new flops to the scan enable net of the neighbouring bit (E7), and the 24 spare scan flops have
-       their scan enable tied low. So have the 10 spare scan flops of each partition in release 1.3 (P4).
+       their scan enable tied low, 19 of them after the metal-only change, whose 5 new flops take the scan
+       enable of the register before them in their chain (M13). So have the 10 spare scan flops of each
+       partition since release 1.3 (P4).
    * - Power activity
      - The activity comes from a simulation without cell delays and leaves glitch power out (B9, E7).
    * - Orientation and halo
@@ -1087,6 +1110,6 @@ What was not run or rests on estimates
        25.2 ps). The arcs of the views do not depend on that choice and match those of B9 within 0.16 ps. The
        flat timing of P4 in E7 is given in `Port timing`_.
    * - Clean rebuild
-     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.3 with an empty build folder (run
-       S7) rebuilt B9, T27, E7 and P4 bit for bit, as S6 did B9, T27 and E7 for release 1.2. The protocol models
-       and the spare sizing are not part of that rebuild.
+     - ``make signoff`` and ``make handoff`` from a clean checkout of release 1.4 with an empty build folder (run
+       S8) rebuilt B9, T27, E7, P4 and M13 bit for bit, as S7 did B9, T27, E7 and P4 for release 1.3. The protocol
+       models and the partition's spare sizing are not part of that rebuild.

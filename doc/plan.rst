@@ -1123,7 +1123,7 @@ Release 1.2
 -----------
 
 Release 1.2 is commit 5769b1e: revision 2 of the register map and the spare cells of the spine, with the layouts of
-partition run B9 and top run E7, the ECO on T27. Its release run is S6 (*Releases 1.0 to 1.3: the release runs*), a
+partition run B9 and top run E7, the ECO on T27. Its release run is S6 (*Releases 1.0 to 1.4: the release runs*), a
 clean checkout of the commit with an empty build folder, on 8 cores.
 
 .. list-table::
@@ -1258,7 +1258,7 @@ Release 1.3
 
 Release 1.3 is commit e0119cc: the spare cells of the partition, with the layouts of partition run P4, the ECO on
 B9, and top run E7 of release 1.2, merged with P4's GDS and timed with its views. Its release run is S7 (*Releases
-1.0 to 1.3: the release runs*), a clean checkout of the commit with an empty build folder.
+1.0 to 1.4: the release runs*), a clean checkout of the commit with an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -1430,3 +1430,33 @@ the goals cells added, removed, resized and moved at 0, and nets rerouted at mos
 stage lists with their reasons. ``pwdata[6]`` is read now and leaves the unread-input list, and the crossings name
 the spare flops that carry bit 6 of the error flags and of the held data. The five configurations of releases 1.1
 to 1.3 stay as they are.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit f39ccca: revision 3 of the register map in metal only, with the layouts of partition run P4
+and top run M13, the change on E7 with P4's views and GDS. Its release run is S8 (*Releases 1.0 to 1.4: the
+release runs*), a clean checkout of the commit with an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make signoff SIGNOFF_CORES=12``: layouts of both levels, the top's ECO, the partition's spare ECO, the
+       metal-only stage, sign-off of each of the six configurations, the project's own scripts on the four
+       releases' pairs
+     - SIGNOFF PASS for ``kvs_bank`` (29 checks), ``kvs`` (30), ``kvs_eco`` (31), ``kvs_bank_spares`` (30),
+       ``kvs_eco_spares`` (31) and ``kvs_rev3`` (31); own scripts PASS
+     - 7,447 s (layouts 902 s, sign-off 5,203 s, own scripts about 1,340 s)
+   * - ``make handoff``
+     - views of P4 and of M13 with P4 and manifest written; abstract checks, Liberty comparison of both levels and
+       flat timing PASS
+     - 650 s
+   * - ``signoff run signoff/NAME.toml --release`` on the six configurations, on 11 cores
+     - SIGNOFF PASS on all six (``kvs_bank_spares`` 30, ``kvs_rev3`` 31, ``kvs_eco_spares`` 31, ``kvs_bank``
+       29, ``kvs`` 30, ``kvs_eco`` 31 checks), nothing open
+     - 5,229 s, one after the other
+
+The layouts that S8 rebuilt are those of runs B9, T27, E7, P4 and M13, bit for bit.

@@ -9,7 +9,7 @@ runs. runs/signoff.csv holds the figures of the whole sign-off runs B9 and T27, 
 option, which later runs and releases compare with (B8 and T17 until release 1.0), those of the ECO run E7
 (configuration ``kvs_eco``), and those of the partition ECO run P4 and of E7 with it (configurations
 ``kvs_bank_spares`` and ``kvs_eco_spares``). flat_timing.rst is the flat timing summary per instance of the
-released layouts P4 and E7, and release.rst records the release runs S2 to S7. eco_register_map.rst records the
+released layouts P4 and M13, and release.rst records the release runs S2 to S8. eco_register_map.rst records the
 ECO runs E1 to E7, bank_spares.rst the partition ECO runs P1 to P4, and metal_rev3.rst the metal-only runs M1 to
 M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``.
 
@@ -589,4 +589,15 @@ M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``.
      - 0
      - 0 beyond stock markers
      - as B9, T27, E7 and P4
+     - release.rst
+   * - S8
+     - release 1.4: make signoff from a clean checkout of f39ccca and an empty build folder
+     - whole sign-off of the six configurations and own scripts on the four pairs (PASS), make handoff,
+       --release on all six (PASS)
+     - +29.4 partition, +24.9 top, +23.6 ECO, +29.9 spared partition, +23.6 E7 with it, +21.9 M13
+     - 0
+     - +14.5 partitions, +23.4 top, +23.2 ECO and E7 with P4, +23.0 M13 (FF)
+     - 0
+     - 0 beyond stock markers
+     - as B9, T27, E7, P4 and M13
      - release.rst

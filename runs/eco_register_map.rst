@@ -205,5 +205,5 @@ HANDOFF_RUN="kvs_bank=B9 kvs=E7"`` then wrote the views of the partition and of 
 (abstracts, Liberty comparison of both levels with its bad-input cases, flat timing in both modes at SS and FF)
 in 751 s, a manifest of 32 files on a clean tree.
 
-The release run of release 1.2 (S6 of *Releases 1.0 to 1.3: the release runs*) rebuilt E7 bit for bit from a clean
+The release run of release 1.2 (S6 of *Releases 1.0 to 1.4: the release runs*) rebuilt E7 bit for bit from a clean
 checkout and gave SIGNOFF PASS for ``kvs_eco`` with 31 checks, its record check among them.

@@ -104,7 +104,7 @@ M13. M12 with that fix, and the new flops chained only after a register whose ou
 directly: with the fix alone, the link's buffered net, rerouted, stayed closer than its rule to the clock trunk on M6
 through four rounds. The first trial found no pin over the slew limit, so the change keeps the two taps of
 ``pwdata[6]`` and ``_08622_``. Through make, ``make rev3-layout`` took 6.5 minutes on 8 threads from the change's
-cones to the GDS, the trial included. M13 is the layout that release 1.4 is to carry.
+cones to the GDS, the trial included. M13 is the layout of release 1.4, which release run S8 rebuilt bit for bit.
 
 .. list-table:: M13 against E7 with P4, the flow's own timing (ps)
    :header-rows: 1

@@ -1,5 +1,5 @@
 =======================================
-Releases 1.0 to 1.3: the release runs
+Releases 1.0 to 1.4: the release runs
 =======================================
 
 Release 1.0 is commit 092597a. Three runs of ``make signoff`` led to it. Each started from a fresh clone of the
@@ -491,3 +491,173 @@ Not run in S7: the protocol models (``make model``), the spare sizing (``make ba
 printout is recorded in *Partition spare cells by ECO on B9 (P1 to P4)*) and CI's early sign-off, which are not
 part of ``make signoff``; CI runs the latter on every landing.
 
+S8: the release run of release 1.4
+==================================
+
+Release 1.4 is commit f39ccca. A fresh clone of it in the project folder, with ``build`` linked to an empty
+folder, ran ``make signoff SIGNOFF_CORES=12``, then ``make handoff HANDOFF_RUN="kvs_bank=S8 kvs=S8"`` beside
+``signoff run signoff/NAME.toml --release -j 11`` for the six configurations, one after the other, each in its own
+output folder. The layout flow kept ``THREADS = 4``. The work tree had no change before or after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Layouts of both levels, the partition's views, the top's ECO, the partition's spare ECO, E7 with it, and
+       revision 3 in metal only on E7 with P4
+     - synthesis to GDS at both levels, the ECO stage on the rebuilt top, the spare stage on the rebuilt
+       partition with its comparison with B9 (PASS), the merge and final timing of E7 with P4, and the metal-only
+       stage: E7 and P4 checked against S7's sums (OK), cones proved, spares assigned, the change connected, 99
+       nets routed and 9 of them again for the clock rule, and the checks against E7 (PASS)
+     - 902 s
+   * - Sign-off of ``kvs_bank``
+     - SIGNOFF PASS, 29 checks
+     - 232 s
+   * - Sign-off of ``kvs``
+     - SIGNOFF PASS, 30 checks
+     - 1,119 s
+   * - Sign-off of ``kvs_eco``
+     - SIGNOFF PASS, 31 checks, ``[frozen]`` against T27 among them
+     - 1,155 s
+   * - Sign-off of ``kvs_bank_spares``
+     - SIGNOFF PASS, 30 checks, ``[frozen]`` against B9 among them
+     - 236 s
+   * - Sign-off of ``kvs_eco_spares``
+     - SIGNOFF PASS, 31 checks, ``[frozen]`` against T27 among them
+     - 1,220 s
+   * - Sign-off of ``kvs_rev3``
+     - SIGNOFF PASS, 31 checks, ``[frozen]`` against E7 with base layers among them
+     - 1,220 s
+   * - Own scripts on the four releases' pairs, side by side
+     - scan shift, four-state reset check, SLVT share, flat timing, level checks: all PASS on each pair, and the
+       cases that the checks against B9 and against E7 must refuse
+     - about 1,340 s
+   * - ``make signoff`` in all
+     - exit 0
+     - 7,447 s
+   * - ``make handoff``
+     - views of P4 and of M13 with P4; both abstracts held to the floorplan (PASS) and their bad-input cases seen
+       to fail; both levels' Liberty compared with their routed timing at SS, TT and FF, and the comparison seen
+       to fail on its bad inputs; flat timing of both modes at SS and FF (PASS); manifest of 32 files, commit
+       f39ccca, tree clean
+     - 650 s
+   * - ``signoff run signoff/kvs_bank_spares.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 250 s
+   * - ``signoff run signoff/kvs_rev3.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - 1,241 s
+   * - ``signoff run signoff/kvs_eco_spares.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - 1,200 s
+   * - ``signoff run signoff/kvs_bank.toml --release``
+     - SIGNOFF PASS, 29 checks, nothing open
+     - 208 s
+   * - ``signoff run signoff/kvs.toml --release``
+     - SIGNOFF PASS, 30 checks, nothing open
+     - 1,131 s
+   * - ``signoff run signoff/kvs_eco.toml --release``
+     - SIGNOFF PASS, 31 checks, nothing open
+     - 1,199 s
+
+The whole of S8 ran from 19:27:44 to 22:59:00 UTC, 12,676 s. The layouts are those of runs B9, T27, E7, P4 and M13,
+bit for bit: their DEF and netlists, and the four synthesized netlists, have the same SHA-256 as in the runs whose
+whole sign-off wrote runs/signoff.csv (partition DEF ``4d3ccf7d9cd7``, netlist ``61251ce8bbe7``; top DEF
+``f8b7d1ea46ef``, netlist ``32ba4f89507b``; ECO DEF ``b38b042af696``, netlist ``d5cb814ebb93``; spared partition DEF
+``0c5c5eed6bdf``, netlist ``87e05a54d4dc``; revision 3 DEF ``a0e4ae57404d``, netlist ``e6d65ed6b05b``, synthesis
+``a92a480e476d``). Of the 32 files of the hand-off manifest, 30 have the same SHA-256 as those that ``make handoff``
+wrote on P4 and M13 in the project's working build. The two GDS files differ, and a comparison of them record by
+record, with the dates of the library and structure records set aside, found every record equal (3,081,294 records
+in the partition, 20,403,657 at the top).
+
+Verdict lines of ``make signoff``::
+
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kvs_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kvs_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs_eco_spares: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kvs_rev3: 31 passed; not applicable: antenna, rebuilt, faults
+
+Verdict lines of the six release runs::
+
+    SIGNOFF PASS kvs_bank_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs_rev3: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kvs_eco_spares: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS kvs_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kvs_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The record checks compared the figures with runs/signoff.csv and passed (14 items in each partition, 20 at each
+top). ``kvs_rev3`` wrote its rows in its own working run (M13), so its record check ran in a clean build here for
+the first time. The frozen figures of ``kvs_rev3``, from the sign-off::
+
+    kvs_rev3: PASS  frozen  6 of 6 items passed (ports, pins, pin_order, outline, placement, base_layers)
+              cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=108
+
+The metal-only stage in ``make signoff``::
+
+    rev3: start against E7 and P4 of run S7
+    build/kvs_eco/final.def: OK
+    build/kvs_eco/final.v: OK
+    build/kvs_bank_spares/final.def: OK
+    build/kvs_bank_spares/final.v: OK
+    eco cones: [ 25.7 s] 8192 endpoints: 3 changed, 10 new, 7606 gone
+    eco cones: [ 51.6 s] complement: 5 gates replaced by INVx1_ASAP7_75t_R, 6 gates dropped, 38 gates to copy
+    trial 1: 2 taps, setup WNS 9.6 ps, TNS 0.0 ps; hold WNS 61.1 ps, TNS 0.0 ps, 0 pins over the slew limit
+    assign: cluster 0 uses 28, keeps 7
+    assign: cluster 1 uses 17, keeps 18
+    edit: 40 spare gates connected, 6 of them on a spare of another type
+    edit: every cell kept, 9 gates turned spare, 9 nets removed
+    edit: 99 changed nets, 9 removed
+    spacing: FAIL, 9 listed nets too close on M3 M4 M5 M6 M7, in 23.5 s
+    spacing: PASS, 0 listed nets too close, in 22.6 s
+    metal check: [ 10.6 s] PASS: all 1100186 components kept with their name, master, status, location and orientation, none added
+    compare: PASS in 21.5 s
+    final_SS_func: setup WNS 9.6 ps, TNS 0.0 ps; hold WNS 61.1 ps, TNS 0.0 ps
+    final_FF_func: setup WNS 165.2 ps, TNS 0.0 ps; hold WNS 25.8 ps, TNS 0.0 ps
+    metal check: [  0.0 s] PASS: partition clock pin spread 7.7 ps within 9.7 ps
+    metal check: [  0.0 s] func:SS: largest change +7.269 ps at u_apb_bridge.access_rdata[0]$_SDFF_PP0_/CLK (107.298 to 114.567 ps)
+    metal check: [  0.0 s] func:FF: largest change +4.461 ps at u_apb_bridge.access_rdata[0]$_SDFF_PP0_/CLK (64.868 to 69.329 ps)
+    metal check: [  0.0 s] PASS: every start clock pin has an arrival in the changed layout
+
+The first spacing line is the first routing round of the 99 changed nets, and the stage routed the 9 nets that it
+names again with the clock rule on those layers; the second round passed.
+
+The project's own scripts on release 1.4's pair, M13 with P4::
+
+    scan shift: PASS: 17 chains of kvs, 20884 flops, shifted 2726 cycles, 29 spare flops outside the chains
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid,
+            rreq_credit, wr_ready) as required after a 50 ns reset from an unknown start
+    slvt share: PASS: 0 of 29277 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: func SS, FF and shift SS, FF: result PASS each
+    level checks: utilization 54.50% (7357.7 of 13499.9 um2), target 54% +/- 3 points
+    level checks: PASS (0 faults)
+    cases: PASS: every case gave the expected verdict and reason
+
+Releases 1.1 to 1.3 gave the figures of S7 in the same run. The eight flat summary files of each of the four
+pairs have the same content as in the working build.
+
+Flat timing of the released layout, P4 in M13, on the sign-off parasitics, worst over the eight instances, in ps,
+functional mode. The shift tables give the same hold figures::
+
+    group      dir     setup at SS                  hold at FF                    spare_su SS  spare_ho SS  spare_ho FF
+    rc_*       in      618.9 u_bank5/rc_valid        51.4 u_bank2/rc_valid           434.2         77.1         25.7
+    wc_*       in      175.9 u_bank4/wc_data[160]    75.7 u_bank5/wc_data[226]        71.3        110.3         38.3
+    wc_credit  out     346.0 u_bank3/wc_credit[0]    74.5 u_bank5/wc_credit[1]       172.5         65.6         25.7
+    rd_*       out      79.3 u_bank4/rd_data[403]    55.3 u_bank3/rd_data[388]        34.4         39.4         24.8
+    rst_n      in      596.3 u_bank6/rst_n           54.9 u_bank4/rst_n              448.0         79.4         37.4
+    scan_in    in      223.3 u_bank1/scan_in[0]      46.4 u_bank0/scan_in[2]         110.7         60.3         29.3
+    scan_out   out     492.9 u_bank2/scan_out[3]     69.5 u_bank5/scan_out[1]        339.4         58.5         25.3
+    worst setup 22.2 ps (SS), worst hold 14.5 ps (FF)
+
+Every setup spare at SS and every hold spare at SS and FF is at least 0. Against E7 with P4 (S7), the worst setup
+fell from +25.2 to +22.2 ps, on a path from or to a port of the top, and the spares differ by 1.1 ps at most except
+the setup spare of ``scan_in``, 110.7 against 114.2 ps.
+
+Not run in S8: the protocol models (``make model``), the partition's spare sizing (``make bank-spare-sizing``, whose
+printout is recorded in *Partition spare cells by ECO on B9 (P1 to P4)*) and CI's early sign-off, which are not
+part of ``make signoff``; CI runs the latter on every landing. The mapping of revision 3 onto the spare types is
+part of the metal-only stage and ran.
