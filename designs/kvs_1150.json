@@ -1,0 +1,94 @@
+{
+  "top": "kvs",
+  "files": [
+    "build/rev3/src/rtl/kvs_pkg.sv",
+    "build/rev3/src/rtl/kvs_sync.sv",
+    "build/rev3/src/rtl/kvs_reset_sync.sv",
+    "build/rev3/src/rtl/kvs_clock_gate.sv",
+    "build/rev3/src/rtl/kvs_sram.sv",
+    "build/rev3/src/rtl/kvs_wbuf.sv",
+    "build/rev3/src/rtl/kvs_bank.sv",
+    "build/rev3/src/rtl/kvs_wr_ingress.sv",
+    "build/rev3/src/rtl/kvs_page_table.sv",
+    "build/rev3/src/rtl/kvs_free_list.sv",
+    "build/rev3/src/rtl/kvs_seq_state.sv",
+    "build/rev3/src/rtl/kvs_wr_issue.sv",
+    "build/rev3/src/rtl/kvs_read_seq.sv",
+    "build/rev3/src/rtl/kvs_return_mux.sv",
+    "build/rev3/src/rtl/kvs_apb_regs.sv",
+    "build/rev3/src/rtl/kvs_apb_bridge.sv",
+    "build/rev3/src/rtl/kvs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.869,
+      "target_ns": 0.869
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kvs_tb",
+    "files": [
+      "build/rev3/src/model/kvs_ref.sv",
+      "build/rev3/src/tb/kvs_tb_if.sv",
+      "build/rev3/src/tb/kvs_bench.sv",
+      "build/rev3/src/tb/kvs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=page_cross",
+      "+test=ordering",
+      "+test=errors",
+      "+test=release,release_done",
+      "+test=apb",
+      "+test=resets,release_done_resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_sweep",
+      "+test=findings",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/rev3/src/model/kvs_ref.sv",
+  "macros": [
+    "kvs_bank",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/grade.mk",
+    "sdc": [
+      "constraints/kvs_1150.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "read_beats_per_1024",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
