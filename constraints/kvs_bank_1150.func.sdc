@@ -35,8 +35,19 @@ set beat_data_share 0.72
 set credit_share 0.65
 set read_data_share 0.79
 set other_share 0.65
+# Port budgets count from the clock arrival at one named register
+# The register nearest the mean arrival changes with hundredths of a ps of clock movement, and with it the clock
+# reconvergence credit of every port path. The grade names the read data register that lay nearest the mean at SS
+# in its first routed layout (run G1). The flow's final timing reports its distance from the mean at each corner.
+set bank_clock_reference {rd_data\[402\]$_SDFF_PP0_/CLK}
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set reference_pins [get_pins $bank_clock_reference]
+  if {[llength $reference_pins] != 1} { error "the reference register $bank_clock_reference is not one pin" }
+  set outside [list -clock clk -reference_pin $reference_pins]
+} else {
+  set outside [list -clock clk]
+}
 
 # Least outside delays in ps
 # Inputs keep about half of the least delay that the spine gave them in the flat run, so that the partition needs
