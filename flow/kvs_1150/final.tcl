@@ -1,0 +1,43 @@
+# Top final reports, 1.15 GHz grade
+
+# Load one corner a session, as sign-off times them
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/kvs_1150/settings.tcl
+source $::env(FLOW_DIR)/common/grade.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set stage final_${corner}_$mode
+
+# Read the routed layout
+read_db $build_dir/final.odb
+set ::clock_tree_built 0
+read_sdc $::env(SDC_FILE)
+
+# Extract the routed wires
+set_cut_resistances $cut_resistances
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$stage.spef
+puts "final: wrote $build_dir/$stage.spef"
+
+# Read the wires, the constraints behind the tree, then the wires again
+# The port budgets take their reference register from the arrivals when the constraints are read, which the
+# extraction above does not give until its file is read. A load set by the constraints is timed rightly only
+# once the wires are read after it.
+read_spef $build_dir/$stage.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $build_dir/$stage.spef
+
+# Report timing
+source $::env(FLOW_DIR)/common/reports.tcl
+stage_reports $stage
+
+# Report the clock tree against the partitions' view of this corner
+source $::env(FLOW_DIR)/kvs/clock_report.tcl
+clock_pin_report $report_dir/$stage.clock_pins.rpt $corner $::env(PARTITION_VIEWS)/${partition_cell}_$corner.lib
+report_clock_skew -digits 1 > $report_dir/$stage.clock.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/$stage.clock.rpt
+report_clock_latency -digits 1 >> $report_dir/$stage.clock.rpt

@@ -1,0 +1,41 @@
+# Top level settings, 1.15 GHz grade
+
+# Floorplan, pins, grid, tree and routing of the 1.06 GHz grade
+source $::env(FLOW_DIR)/kvs/settings.tcl
+
+# Spare clusters, with the contents of E7's and its centres on the band's mid-line
+source $::env(FLOW_DIR)/kvs_eco/settings.tcl
+set spare_centres {
+  0 42.120 127.170
+  1 115.992 127.170
+  2 189.864 127.170
+  3 263.736 127.170
+  4 337.608 127.170
+  5 411.480 127.170
+  6 485.352 127.170
+  7 559.224 127.170
+}
+
+# Threshold voltages
+# Repairs take LVT and RVT first. SLVT is freed only for the paths that still miss, and barred again once it
+# holds slvt_stop_share of the standard cells, to leave room under the 28% limit for hold repair and later changes.
+set slvt_pattern *_ASAP7_75t_SL
+set slvt_stop_share 0.24
+
+# Via resistances in ohm a cut, the kit's values as the sign-off extraction sets them
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# Reserved track of the clock trunk
+# Placement sees the M6 gcells of the trunk's row with a share less capacity for other nets. Once the trunk is
+# built, its nets are routed first and kept to their pins' span, so that the buses cannot bend it.
+set trunk_reserve_layer M6
+set trunk_reserve_share 0.15
+
+# Fill, with the SLVT fillers that the rows need beside SLVT cells
+lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# Stages on the routes
+# The trunk's nets are routed in detail before the rest.
+set corners_script kvs/corners.tcl
+set first_net_drivers {clk_root* clk_middle* clk_branch_* clk_tap_*_leg_*}
+set routed_hold_margin $route_hold_margin
