@@ -9,10 +9,11 @@ cannot catch, in the reset synchronizer's bypass cells. Rows RM2 and ECO-1 to EC
 revision 2 of the register map, which release 1.2 makes by an ECO on the routed top of release 1.1, and rows SP-1
 and SP-2 from the review of the partition's spare cells, which release 1.3 adds by an ECO on the routed partition
 B9. Rows MO-1 to MO-4 come from the review of revision 3 of the register map, which release 1.4 makes in metal only
-on E7 with the spine's spare cells. No requirement was eased. In the last column a name such as
-``errors`` is a run of the top-level testbench (``+test=errors``), B1 and B2 are layout runs of the partition, and
-the two Murphi models are the message model and the pipeline model. *Sohar-KVS plan*, section Verification,
-lists what each testbench run drives.
+on E7 with the spine's spare cells. Rows G-1 to G-4 come from the review of the 1.15 GHz speed grade, which release
+1.5 builds as a new implementation of both levels at 869 ps. No requirement was eased. In the last column a name
+such as ``errors`` is a run of the top-level testbench (``+test=errors``), B1 and B2 are layout runs of the
+partition, and the two Murphi models are the message model and the pipeline model. *Sohar-KVS plan*, section
+Verification, lists what each testbench run drives.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,39 @@ lists what each testbench run drives.
      - minor
      - It is the case of MO-1: the second accepted write clears the bit, and the second release sets it again.
      - ``release_done`` (the second release case)
+   * - G-1
+     - The plan of the grade gave the partition's ports 35%, 28% and 21% of the period as the outside's shares.
+       Those are the partition's own shares, and the released constraints give the outside 65%, 72% and 79%. As
+       written, the read data would leave the spine 182.5 ps of the 869 ps cycle for its part of the return path,
+       about 590 ps, and the top's flow and flat timing would miss by about 400 ps on every ``rd_data`` bit.
+     - serious
+     - The outside takes 65%, 72% and 79% of the period (564.85, 625.68 and 686.51 ps), and the partition keeps
+       35%, 28% and 21%. The shares are revised once from the grade's first flat run, per port group, with the
+       slack that drove the revision in the run record.
+     - Flat timing of the grade with every port group's spare time at least 0 (``make own-checks-1.5``)
+   * - G-2
+     - A return station across the band, the fallback for the return path, delays every read beat by one edge but
+       neither ``rreq_credit`` nor the edge at which a release takes effect. The first beat comes at E8, a credit
+       leads its last beat by 6 edges where the interface fixes exactly 5 for a row that nothing holds back, and
+       the release 1.4 bench, whose clearing race takes the release edge from the credit, sees the error beat one
+       edge late and fails.
+     - serious
+     - The grade has no station and keeps every port's behaviour cycle for cycle. The RTL changes only where a
+       timing report shows a path that threshold voltage, sizing and placement cannot close, as a patch on the
+       revision 3 copy that keeps the cycle behaviour, and the testbench passes on it unchanged.
+     - ``bench`` of ``kvs_1150``: every run of the locked testbench on the grade's RTL
+   * - G-3
+     - The partition's sign-off configuration allows a least input delay of at most 3.8% of the period, 35.8 ps at
+       943 ps, and its constraints give the write beats 35 ps. As a fraction of 869 ps the bound falls to 33.0
+       ps, and the sdc check fails on the write beats.
+     - minor
+     - Least delays are hold figures and do not scale with the period, so the grade keeps them in ps (25 ps on the
+       read command, 35 ps on the write beats, -10 ps on the read data), and the bound of ``kvs_bank_1150`` stays
+       35.8 ps.
+     - ``sdc`` of ``kvs_bank_1150``
+   * - G-4
+     - The SRAM power estimate of 4 mW per macro at 943 ps scales to 4 x 943 / 869 = 4.341 mW at 869 ps. Counted as
+       4.34 mW, it was rounded down, while every port delay of the grade was rounded to the pessimistic side.
+     - minor
+     - The grade's partition limits count 4.35 mW per macro.
+     - ``power`` and ``ir`` of ``kvs_bank_1150``

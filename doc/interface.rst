@@ -48,7 +48,7 @@ is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - 1
      -
      -
-     - Core clock, 943 ps in ``func`` and 10 ns in ``shift``
+     - Core clock, 943 ps in ``func`` (869 ps in the 1.15 GHz grade) and 10 ns in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -211,6 +211,44 @@ is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - bits 15:0 ``clk``, bit 16 ``pclk``
      - 3.0 ns in ``shift``
      - Scan chains, ``scan_out`` tied low before scan insertion
+
+Speed grades
+------------
+
+The block is built in two speed grades, 1.06 GHz with ``clk`` at 943 ps and 1.15 GHz with ``clk`` at 869 ps. The
+1.15 GHz grade has revision 3 of the register map, as release 1.4 has, and the two behave the same cycle for cycle
+at every port and in every register. They differ only in the period of ``clk`` in ``func`` and in the port delays
+that follow from it. The budgets in the table above are those of the 1.06 GHz grade, and the delays of both grades
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - 1.06 GHz grade, 943 ps
+     - 1.15 GHz grade, 869 ps
+   * - ``rreq_valid``, ``rreq_seq``, ``rreq_token``, ``rreq_count``
+     - input 377 ps
+     - input 348 ps
+   * - ``rreq_credit``
+     - output 424 ps
+     - output 391 ps
+   * - ``wr_valid``, ``wr_op``, ``wr_seq``, ``wr_page``, ``wr_last``, ``wr_data``
+     - input 472 ps
+     - input 435 ps
+   * - ``wr_ready``
+     - output 472 ps
+     - output 435 ps
+   * - ``rdat_valid``, ``rdat_last``, ``rdat_error``, ``rdat_data``
+     - output 613 ps
+     - output 565 ps
+
+The APB and interrupt ports, ``pclk``, the test ports and the ``shift`` mode are the same in both grades. A time
+that this page gives in ns, such as the 50 ns minimum length of a reset, holds for both grades, and a count of
+``clk`` periods given beside it is that of the 1.06 GHz grade (50 ns is 53 periods at 943 ps and 57.5 at 869 ps).
+The partition's budgets in section Partition ``kvs_bank`` are given in ps at 943 ps. The 1.15 GHz grade starts from
+the same shares of its period (*Sohar-KVS plan*, section A 1.15 GHz speed grade).
 
 
 Read port

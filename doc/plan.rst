@@ -1460,3 +1460,176 @@ release runs*), a clean checkout of the commit with an empty build folder.
      - 5,229 s, one after the other
 
 The layouts that S8 rebuilt are those of runs B9, T27, E7, P4 and M13, bit for bit.
+
+A 1.15 GHz speed grade
+----------------------
+
+The accelerator's faster bin runs its matrix cores at 1.15 GHz, and release 1.5 adds a second speed grade of the
+block for it, with ``clk`` at 869 ps (1,150.7 MHz) at SS, 0.63 V and 100 C. The grade has the function of revision 3
+of the register map (``ID`` 0x4B56_5303), and every port behaves as in release 1.4, cycle for cycle. Its outlines,
+pin sides and port placement are those of P4 and M13, which lets it take the same site and package. The
+microarchitecture, the pipeline and the read latency do not change.
+
+The grade is a new implementation of both levels from the revision 3 sources, not an ECO. The partition and the top
+are synthesized, placed, clocked and routed at 869 ps from their first run. The 1.06 GHz grade keeps its RTL,
+patches, constraints and flow scripts byte for byte, and releases 1.1 to 1.4 stay buildable and signed off at head.
+No layout of the grade has been run yet, so this section gives rules and no measured figure of the grade.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port delay keeps its fraction of the period, because the block's neighbours run on the same clock. The delay at
+869 ps is the delay at 943 ps scaled by 869/943 and rounded up to the ps. What is left of the period after that
+delay and the 28 ps of setup uncertainty is the budget of the path between the pin and its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Delay at 943 ps
+     - Fraction
+     - Delay at 869 ps
+     - Pin to register or register to pin, 869 - delay - 28
+   * - ``rreq_*`` input
+     - 377 ps
+     - 40%
+     - 348 ps
+     - 493 ps
+   * - ``wr_*`` input, ``wr_ready`` output
+     - 472 ps
+     - 50%
+     - 435 ps
+     - 406 ps
+   * - ``rdat_*`` output
+     - 613 ps
+     - 65%
+     - 565 ps
+     - 276 ps
+   * - ``rreq_credit`` output
+     - 424 ps
+     - 45%
+     - 391 ps
+     - 450 ps
+
+The fractions are rounded to the whole percent. The credit's 424 ps is 44.96% of 943 ps, so its delay at 869 ps is
+390.7 ps and rounds up to 391 ps, where 45% of 869 ps would round up to 392 ps. The uncertainty stays 28 ps for
+setup and 8 ps for hold, because clock jitter and the skew margin do not scale with the period. The APB clock and
+scan shift stay at 100 MHz with their budgets of 3.0 ns.
+
+Partition budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition starts from the shares of section Budget revision. They are the outside's shares: the spine takes 65%,
+72% or 79% of the period, and the partition keeps 35%, 28% or 21%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside share
+     - Outside delay at 869 ps
+     - Partition's share
+     - Pin to register or register to pin, less 28 ps
+   * - ``rc_*``, ``wc_valid``, ``wc_half``, ``wc_credit``, ``rst_n``, ``scan_in``, ``scan_out``
+     - 65%
+     - 564.85 ps
+     - 304.15 ps
+     - 276.15 ps
+   * - ``wc_row``, ``wc_data``
+     - 72%
+     - 625.68 ps
+     - 243.32 ps
+     - 215.32 ps
+   * - ``rd_valid``, ``rd_data``
+     - 79%
+     - 686.51 ps
+     - 182.49 ps
+     - 154.49 ps
+
+Note that the percentages must be read as the outside's. Taken as the spine's own share, 21% would leave the spine
+182.5 ps for its part of the return path, which takes about 590 ps (section Return path), and every ``rd_data`` bit
+would miss by about 400 ps in the top's flow and in flat timing. The shares are revised once from the grade's first
+flat run, per port group, as the 1.06 GHz budgets were, and the run record gives the flat slack and the spare that
+drove each change.
+
+The least outside delays stay in ps, because they are hold figures and do not scale with the period: 25 ps on the
+read command, 35 ps on the write beats and -10 ps on the read data. The partition's sign-off configuration allows a
+least input delay of at most 35.8 ps, which is 3.8% of 943 ps. ``kvs_bank_1150`` keeps that bound in ps. As 3.8% of
+869 ps it would be 33.0 ps, below the 35 ps of the write beats, and the sdc check would fail on them.
+
+Power and outlines
+~~~~~~~~~~~~~~~~~~
+
+The estimate of 4 mW per SRAM while accessed holds at 943 ps and scales with the clock. The grade counts
+4 x 943 / 869 = 4.341 mW, rounded up to 4.35 mW per macro, added to the model's own clock power as at 1.06 GHz.
+The IR drop stays within 1% in the partition and 2% at the top. The outlines of section Outlines stay, and with
+them the die-area goals: 139.968 x 98.280 um for the partition and 601.344 x 254.610 um for the top.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 943 ps, sign-off of P4 gives +29.9 ps of setup at SS, and flat timing of M13 with P4 on the sign-off parasitics
+gives +22.2 ps (release run S8). The grade takes 74 ps from every cycle. A path that has the whole cycle between two
+registers loses all of it, so the worst partition paths must become about 44 ps faster (74 - 29.9 = 44.1) and the
+worst top paths about 52 ps (74 - 22.2 = 51.8). A port path loses only the part of the 74 ps that its budget leaves
+inside, for example 15.5 ps on the partition's read data (21%) and 37 ps on ``wr_*`` at the top (443 ps down to 406
+ps). Sign-off's worst path in P4 runs from a read data register to its pin, so 44 ps is an upper bound for the
+partition.
+
+The flow takes the time from these levers, in this order:
+
+- Threshold voltage. The 1.06 GHz partition is 90% RVT cells and its spine 57% (runs B2 and R1). An LVT cell is
+  about 20% faster than its RVT twin at SS, and an SLVT cell about 16% faster than the LVT one. For example, BUFx4f
+  at SS with a 5 ps input slew and 11.52 fF of load has a rising delay of 38.2 ps (RVT), 30.1 ps (LVT) and 25.3 ps
+  (SLVT) in the kit's Liberty. LVT is unrestricted. SLVT is limited to 28% of cells per level by the specification,
+  and the flow stops using it at 24% to leave room for hold repair and later changes.
+- The return path. The partition's output register drives about 560 um of M6 to the east return register in one
+  cycle (section Return path). In the flow's flat timing of M13 with P4, the read data of ``u_bank4`` reach that
+  register with +70.6 ps at SS (*Flat timing summary (runs P4 and M13)*), less than the 74 ps that the grade takes.
+  Its repeaters and the column OR gates go to LVT or SLVT and are resized, and the bus stays on M6.
+- The partition's address side. Its worst placed path at 943 ps runs from the write buffer's read pointer through 13
+  stages to ``u_sram3``'s ``ce_in`` (run B2). The SRAM's clock-to-output of 240 ps and its setup do not change, and
+  the time must come from those stages.
+- No return station. *Sohar-KVS interface* puts the first beat at E7 and returns a request's credit exactly 5 edges
+  before its last beat when nothing holds the row back, and the testbench checks both. A station would change both,
+  and the grade therefore cannot use the fallback of section Return path. An RTL change is made only where a timing
+  report shows a path that the levers above cannot close. It is a patch on the revision 3 copy that keeps every port
+  cycle for cycle (logic moved within its stage, or a select decoded one stage earlier), and the testbench must pass
+  on it unchanged.
+
+Carried over from the 1.06 GHz work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade builds into its first layout what the released flows could only add by ECO or could not take without
+changing their layouts:
+
+- Spare cells at both levels, five clusters of 50 in the partition and eight of 36 in the spine, of the types of P4
+  and E7 and placed by their rules. They are don't-touch, and the spare flops stay out of the chains and are listed
+  in the scan check with their reason.
+- The partition's port budgets take their reference register by a rule that a fraction of a ps of clock movement
+  cannot change. In P4 the spare cells' tie wires moved the mean clock arrival by hundredths of a ps, and the
+  constraints took another register than in B9 (*Partition spare cells by ECO on B9 (P1 to P4)*).
+- The spine's clock trunk keeps its M6 track reserved from placement on, because a rebuild of the top without the
+  reservation routed the partition clock pins 40 ps apart (T26).
+- The flow's own final timing uses the via resistances of the sign-off extraction (17.2 ohm a cut on V1 to V3, 11.8
+  ohm on V4 and V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8 and V9). Its final setup at SS must then lie within 10 ps
+  of sign-off's at each level. In release 1.4 the two were 12.3 ps apart at the top (M13, +9.6 ps in the flow and
+  +21.9 ps at sign-off) and 26.2 ps apart in the partition (P4, +3.7 ps and +29.9 ps). B9 had read +19.9 ps in the
+  flow before the reference register moved.
+- Hand-off views, flat timing per instance, and the scan shift, four-state and level checks, as for the 1.06 GHz
+  grade.
+
+Verification and sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.4 (``tb/``, the reference model and the revision 2 and 3 bench patches) serves the grade
+unchanged, because the grade must behave at its ports exactly as release 1.4 does. Nothing in it is changed to make
+the grade pass. A run that the grade's netlist or layout fails stays in the bench and is listed in the pending list
+with its figure.
+
+Two sign-off configurations are added, ``kvs_bank_1150`` for the grade's partition and ``kvs_1150`` for its top
+with that partition. Each includes a limits file of its own name with ``clk`` at 869 ps and the other limits and
+goals of the 1.06 GHz grade. The top's carries the port delays above, and the partition's counts 4.35 mW per SRAM.
+The six configurations of releases 1.1 to 1.4 stay as they are, and ``make signoff`` signs off eight. The project's
+own scripts run on the grade's pair as on the releases before it (``make own-checks-1.5``), and flat timing fails
+where a port group's spare time is negative.
