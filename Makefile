@@ -6,6 +6,7 @@ include flow/eco.mk
 include flow/bank_eco.mk
 include flow/bank_sizing.mk
 include flow/rev3.mk
+include flow/grade.mk
 
 SIGNOFF := signoff
 SIGNOFF_CORES := 8
@@ -29,6 +30,9 @@ bench: eco-sources rev3-sources
 	$(SIGNOFF) run signoff/kvs_bank_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank_spares-design
 	$(SIGNOFF) run signoff/kvs_eco_spares.toml --only lock,design -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco_spares-design
 	$(SIGNOFF) run signoff/kvs_rev3.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_rev3-bench
+	$(SIGNOFF) run signoff/kvs_bank_1150.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/kvs_bank_1150-bench
+	$(SIGNOFF) run signoff/kvs_1150.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_1150-bench
 
 # Mutants of the RTL at both levels
 mutants: eco-sources rev3-sources
@@ -48,35 +52,46 @@ coverage: eco-sources rev3-sources
 	$(SIGNOFF) run signoff/kvs_eco.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco-coverage
 	$(SIGNOFF) run signoff/kvs_rev3.toml --only coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_rev3-coverage
 
-# Constraints and taps before routing: the placed partition and the synthesized top
-early: $(BANK)/place.odb $(TOP)/synth.v $(ECO)/synth.v
+# Constraints and taps before routing: the placed partitions and the synthesized tops
+early: $(BANK)/place.odb $(TOP)/synth.v $(ECO)/synth.v $(GBANK)/place.odb
 	$(SIGNOFF) run signoff/kvs_bank.toml --early $(BANK)/place.def -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_bank-early
+	$(SIGNOFF) run signoff/kvs_bank_1150.toml --early $(GBANK)/place.def -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/kvs_bank_1150-early
 	$(SIGNOFF) run signoff/kvs.toml --early $(TOP)/synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs-early
 	$(SIGNOFF) run signoff/kvs_eco.toml --early $(ECO)/synth.v -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/kvs_eco-early
 
 # Everything CI runs on a landing
-ci: bench mutants coverage ci-place early mutant-proof
+ci: bench mutants coverage ci-place grade-ci-place early mutant-proof
 
 # Every level from a clean checkout to GDS, then the sign-off of each configuration and the project's own checks
-# Releases 1.1 (kvs_bank, kvs), 1.2 (kvs_eco, on B9), 1.3 (kvs_bank_spares, kvs_eco_spares) and 1.4 (kvs_rev3) are
-# signed off.
+# Releases 1.1 (kvs_bank, kvs), 1.2 (kvs_eco, on B9), 1.3 (kvs_bank_spares, kvs_eco_spares), 1.4 (kvs_rev3) and 1.5
+# (the 1.15 GHz grade, kvs_bank_1150 and kvs_1150) are signed off.
 # The partition's whole run goes to its default folder, where the top's levels check reads it.
 signoff: signoff-levels own-checks
 
 signoff-levels: $(BANK)/final.gds $(BANK)/views/kvs_bank.lef $(TOP)/final.gds eco-sources eco-layout spares-layout \
-  rev3-sources rev3-layout
+  rev3-sources rev3-layout grade-layout
 	$(SIGNOFF) run signoff/kvs_bank.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_eco.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_bank_spares.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_eco_spares.toml -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/kvs_rev3.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kvs_bank_1150.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kvs_1150.toml -j $(SIGNOFF_CORES)
+
+# The 1.15 GHz grade alone, from a clean checkout to its sign-off and its own checks
+signoff-grade: grade-layout
+	$(SIGNOFF) run signoff/kvs_bank_1150.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/kvs_1150.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks-1.5
 
 # Scan shift through every chain, the four-state reset check, SLVT share, flat timing and the floorplan targets
-# The four releases' pairs are checked side by side, each pair's lines kept together in the log.
+# The five releases' pairs are checked side by side, each pair's lines kept together in the log.
 MACRO_MODEL := model/fakeram_256x128.v
 own-checks: signoff-levels
-	$(MAKE) --no-print-directory -j4 --output-sync=target own-checks-1.1 own-checks-1.2 own-checks-1.3 own-checks-1.4
+	$(MAKE) --no-print-directory -j5 --output-sync=target own-checks-1.1 own-checks-1.2 own-checks-1.3 own-checks-1.4 \
+	  own-checks-1.5
 
 # Release 1.1: B9 and T27
 own-checks-1.1:
@@ -127,7 +142,23 @@ own-checks-1.4:
 	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank_spares --top-run build/signoff/kvs_rev3
 	$(MAKE) --no-print-directory test-metal-check
 
-.PHONY: own-checks-1.1 own-checks-1.2 own-checks-1.3 own-checks-1.4
+# Release 1.5: the 1.15 GHz grade, both levels with their spares from the first layout
+own-checks-1.5:
+	python3 scripts/scan_shift.py --netlist $(GBANK)/final.v --macro-model $(MACRO_MODEL) --work $(GBANK)/scan_shift \
+	  $(GRADE_SPARE_FLOPS)
+	python3 scripts/scan_shift.py --netlist $(GTOP)/final.v --partition $(GBANK)/final.v --macro-model $(MACRO_MODEL) \
+	  --design designs/kvs_1150.json --work $(GTOP)/scan_shift $(GRADE_SPARE_FLOPS)
+	python3 tools/xcheck/xcheck.py --netlist $(GBANK)/final.v --macro-model $(MACRO_MODEL) --design designs/kvs_bank_1150.json \
+	  --work $(GBANK)/xcheck
+	python3 tools/xcheck/xcheck.py --netlist $(GTOP)/final.v --partition $(GBANK)/final.v --macro-model $(MACRO_MODEL) \
+	  --design designs/kvs_1150.json --work $(GTOP)/xcheck
+	python3 scripts/slvt_share.py --def $(GBANK)/final.def
+	python3 scripts/slvt_share.py --def $(GTOP)/final.def
+	TOP_RUN=build/signoff/kvs_1150 BANK_RUN=build/signoff/kvs_bank_1150 FLAT_OUT=build/flat_timing_1150 \
+	  BANK_FUNC_SDC=$(GBANK_SDC) TOP_FUNC_SDC=$(GTOP_SDC) bash scripts/flat_timing.sh
+	python3 scripts/level_checks.py --bank-run build/signoff/kvs_bank_1150 --top-run build/signoff/kvs_1150
+
+.PHONY: own-checks-1.1 own-checks-1.2 own-checks-1.3 own-checks-1.4 own-checks-1.5 signoff-grade
 
 clean:
 	rm -rf build/*

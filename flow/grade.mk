@@ -90,11 +90,16 @@ grade-bank-equivalence: $(GBANK)/place.odb
 # Continuous integration: the grade's partition through global placement, its checks and its equivalence
 grade-check-place: $(GBANK)/place.odb
 	python3 scripts/check_place.py --reports $(GBANK_REPORTS) --log $(GBANK)/logs/place.log \
-	  --unmatched $(UNMATCHED_PATTERNS)
+	  --unmatched $(UNMATCHED_PATTERNS) --unclocked 'spare_*/CLK'
 
-grade-ci-place: grade-check-place grade-bank-equivalence
+# The gate must refuse an unclocked register that is no spare
+grade-test-check-place: $(GBANK)/place.odb
+	python3 tests/cases/unclocked_pin.py --reports $(GBANK_REPORTS) --log $(GBANK)/logs/place.log \
+	  --unmatched $(UNMATCHED_PATTERNS) --unclocked 'spare_*/CLK' --out $(GBANK)/tests
 
-.PHONY: grade-bank-equivalence grade-check-place grade-ci-place
+grade-ci-place: grade-check-place grade-test-check-place grade-bank-equivalence
+
+.PHONY: grade-bank-equivalence grade-check-place grade-test-check-place grade-ci-place
 
 # Clock tree and timing repair at the slow and fast corners, on 8 threads from here on
 GBANK_CTS_INPUTS := $(GBANK)/place.odb $(GBANK_SDC) $(GBANK_LATE_COMMON) flow/kvs_bank/clock_report.tcl \
@@ -368,3 +373,99 @@ grade-pin-table: $(TOP)/floorplan.odb
 	python3 scripts/pin_table.py --def $(TOP)/floorplan.def --out flow/kvs_1150/pins.tcl --run T27
 
 .PHONY: grade-pin-table
+
+# ----------------------------------------------------------------------------
+# Hand-off of the grade, beside that of release 1.4
+
+GHANDOFF := build/handoff_1150
+GHANDOFF_FLAT := build/handoff_flat_1150
+GTOP_VIEWS := $(GTOP)/views
+GTOP_VIEWS_ENV = $(GTOP_ENV) PARTITION_VIEWS=$(GVIEWS) MACRO_LEFS=$(GVIEWS_LEF)
+GTOP_FINAL_SPEFS := $(foreach corner,$(CORNERS),$(GTOP)/final_$(corner)_func.spef)
+GTOP_VIEWS_INPUTS := $(GTOP)/final.odb $(GTOP_SDC) $(GTOP_COMMON) $(GVIEWS_LEF) $(GVIEWS_CORNER_LIBS) \
+  flow/common/views_sdc.tcl flow/kvs/final_views.tcl
+
+.PHONY: grade-top-views grade-check-abstract grade-liberty-compare grade-handoff
+
+# Abstract and timing models of the top, one corner a session, on the wires of the final timing
+$(GTOP_STAMPS)/views.hash: $(GTOP_VIEWS_INPUTS) $(GTOP_REPORTS)/final.summary FORCE
+	$(call content_stamp,$(GTOP_VIEWS_INPUTS) $(GTOP_FINAL_SPEFS),$(GTOP_VIEWS_ENV) $(CORNERS))
+
+$(GTOP_VIEWS)/kvs.lef: $(GTOP_STAMPS)/views.hash
+	@for corner in $(CORNERS); do \
+	  echo "views: kvs_1150 at $$corner"; \
+	  env $(GTOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(GVIEWS)/kvs_bank_$$corner.lib \
+	    $(PNR) flow/kvs/final_views.tcl > $(GTOP)/logs/views_$$corner.log 2>&1 \
+	    || { tail -40 $(GTOP)/logs/views_$$corner.log; echo "FAIL: see $(GTOP)/logs/views_$$corner.log"; exit 1; }; \
+	  grep -h "^views:" $(GTOP)/logs/views_$$corner.log; \
+	done
+
+grade-top-views: $(GTOP_VIEWS)/kvs.lef
+
+# Abstracts against the floorplan: outline, pin sides and layers, obstructions, supply pins
+grade-check-abstract: $(GVIEWS_LEF) $(GTOP_VIEWS)/kvs.lef
+	python3 scripts/check_abstract.py --lef $(GVIEWS_LEF) --settings flow/kvs_bank/settings.tcl
+	python3 scripts/check_abstract.py --lef $(GTOP_VIEWS)/kvs.lef --settings flow/kvs/settings.tcl \
+	  --floorplan-def $(GTOP)/floorplan.def
+
+# Timing models of both levels against their routed port timing, one corner a session
+grade-liberty-compare: $(GVIEWS_LEF) $(GTOP_VIEWS)/kvs.lef
+	@for corner in $(CORNERS); do \
+	  echo "port timing: kvs_bank_1150 at $$corner"; \
+	  env $(GBANK_ENV) CORNER=$$corner DESIGN=kvs_bank VIEWS_SDC=$(GVIEWS)/kvs_bank.views.sdc \
+	    VIEWS_SPEF=$(GVIEWS)/kvs_bank_$$corner.spef PORT_TIMING=$(GBANK_REPORTS)/port_timing_$$corner.tsv \
+	    $(PNR) scripts/liberty_compare.tcl > $(GBANK)/logs/port_timing_$$corner.log 2>&1 \
+	    || { tail -40 $(GBANK)/logs/port_timing_$$corner.log; echo "FAIL: see $(GBANK)/logs/port_timing_$$corner.log"; exit 1; }; \
+	  grep -h "^port timing:" $(GBANK)/logs/port_timing_$$corner.log; \
+	done
+	python3 scripts/liberty_compare.py --design kvs_bank --views $(GVIEWS) --lef $(GVIEWS_LEF) \
+	  --routed $(GBANK_REPORTS) --sdc $(GBANK_SDC) --corners $(CORNERS) --out $(GBANK_REPORTS)/liberty_compare.txt
+	@for corner in $(CORNERS); do \
+	  echo "port timing: kvs_1150 at $$corner"; \
+	  env $(GTOP_VIEWS_ENV) CORNER=$$corner MACRO_LIBS=$(GVIEWS)/kvs_bank_$$corner.lib DESIGN=kvs \
+	    VIEWS_SDC=$(GTOP_VIEWS)/kvs.views.sdc VIEWS_SPEF=$(GTOP)/final_$${corner}_func.spef \
+	    PORT_TIMING=$(GTOP_REPORTS)/port_timing_$$corner.tsv \
+	    $(PNR) scripts/liberty_compare.tcl > $(GTOP)/logs/port_timing_$$corner.log 2>&1 \
+	    || { tail -40 $(GTOP)/logs/port_timing_$$corner.log; echo "FAIL: see $(GTOP)/logs/port_timing_$$corner.log"; exit 1; }; \
+	  grep -h "^port timing:" $(GTOP)/logs/port_timing_$$corner.log; \
+	done
+	python3 scripts/liberty_compare.py --design kvs --views $(GTOP_VIEWS) --lef $(GTOP_VIEWS)/kvs.lef \
+	  --routed $(GTOP_REPORTS) --sdc $(GTOP_SDC) --corners $(CORNERS) --out $(GTOP_REPORTS)/liberty_compare.txt
+
+# Flat timing per instance on the flow's own netlists and extracted wires
+GHANDOFF_FLAT_INPUTS := $(GTOP)/final.v $(GBANK)/final.v $(GTOP_SDC) $(GTOP_SHIFT_SDC) $(GBANK_SDC) $(GBANK_SHIFT_SDC) \
+  scripts/flat_timing.sh scripts/flat_timing.tcl
+GHANDOFF_FLAT_SPEFS := $(foreach run,$(HANDOFF_FLAT_RUNS),\
+  $(GTOP)/final_$(word 2,$(subst :, ,$(run)))_$(word 1,$(subst :, ,$(run))).spef) \
+  $(foreach corner,$(CORNERS),$(GBANK)/final_$(corner).spef)
+$(GHANDOFF_FLAT)/stamps/flat.hash: $(GTOP)/final.odb $(GBANK)/final.odb $(GTOP_REPORTS)/final.summary \
+  $(GBANK_REPORTS)/final.summary FORCE
+	$(call content_stamp,$(GHANDOFF_FLAT_INPUTS) $(GHANDOFF_FLAT_SPEFS),$(HANDOFF_FLAT_RUNS) $(PLATFORM_DIR) $(THREADS))
+
+# Every run goes ahead after a failure, and the target fails at the end.
+$(GHANDOFF_FLAT)/flat.done: $(GHANDOFF_FLAT)/stamps/flat.hash
+	@rm -f $@
+	@failed=""; \
+	for run in $(HANDOFF_FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; log=$(GHANDOFF_FLAT)/flat_$${mode}_$$corner.log; \
+	  echo "flat timing: kvs_1150 in $$mode mode at $$corner"; \
+	  env MODES=$$mode CORNERS=$$corner FLAT_OUT=$(GHANDOFF_FLAT) FLAT_THREADS=$(THREADS) \
+	    FLAT_LIB_DIR=$(PLATFORM_DIR)/lib/NLDM TOP_NETLIST=$(GTOP)/final.v BANK_NETLIST=$(GBANK)/final.v \
+	    TOP_SPEF=$(GTOP)/final_$${corner}_$$mode.spef BANK_SPEF=$(GBANK)/final_$$corner.spef \
+	    BANK_FUNC_SDC=$(GBANK_SDC) TOP_FUNC_SDC=$(GTOP_SDC) bash scripts/flat_timing.sh > $$log 2>&1 \
+	    || failed="$$failed $$run"; \
+	  grep -h "^flat timing: .* took\|^worst setup\|^result\|^flat timing: PASS\|^flat timing: FAIL" $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: flat timing of$$failed, see $(GHANDOFF_FLAT)/flat_*.log"; exit 1; fi
+	@touch $@
+
+# Every handed-over view of both levels of the grade, the checks and the manifest
+grade-handoff: $(GBANK)/final.gds $(GVIEWS_LEF) $(GBANK_REPORTS)/final.summary $(GTOP)/final.gds \
+  $(GTOP_REPORTS)/final.summary $(GTOP_VIEWS)/kvs.lef grade-check-abstract grade-liberty-compare \
+  $(GHANDOFF_FLAT)/flat.done
+	python3 scripts/handoff.py --out $(GHANDOFF) --bank $(GBANK) --top $(GTOP) --flat $(GHANDOFF_FLAT) \
+	  --corners $(CORNERS) --flat-runs $(HANDOFF_FLAT_RUNS) --run "$(HANDOFF_RUN)" \
+	  --sdc kvs_bank.func=$(GBANK_SDC) --sdc kvs.func=$(GTOP_SDC) --grade "1.15 GHz, clk 869 ps"
+
+# Release 1.4's hand-off, then the grade's beside it
+handoff: grade-handoff

@@ -2,6 +2,7 @@
 """Placement gate."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -25,6 +26,8 @@ def main():
     parser.add_argument("--log", required=True, type=Path)
     parser.add_argument("--unmatched", required=True, type=Path)
     parser.add_argument("--stage", default="place")
+    parser.add_argument("--unclocked", metavar="PATTERN",
+                        help="clock pins that may stand unclocked, such as those of spare flops")
     args = parser.parse_args()
     failures = []
     prefix = args.reports / args.stage
@@ -33,8 +36,23 @@ def main():
     print("check place: constraints")
     lines = read_report(Path(f"{prefix}.check_setup.rpt"), failures)
     if lines is not None:
-        for line in lines:
-            failures.append(f"constraints: {line.strip()}")
+        index = 0
+        while index < len(lines):
+            line = lines[index].strip()
+            found = re.fullmatch(r"Warning: There are (\d+) unclocked register/latch pins\.", line)
+            if found and args.unclocked:
+                count = int(found.group(1))
+                pins = [pin.strip() for pin in lines[index + 1:index + 1 + count]]
+                others = [pin for pin in pins if not fnmatch.fnmatchcase(pin, args.unclocked)]
+                if len(pins) != count or others:
+                    failures.append(f"constraints: {line}")
+                    failures.extend(f"constraints: unclocked {pin}" for pin in others)
+                else:
+                    print(f"check place: {count} unclocked clock pins, all of {args.unclocked}")
+                index += 1 + count
+                continue
+            failures.append(f"constraints: {line}")
+            index += 1
 
     # Check for constraints that matched nothing
     print("check place: unmatched constraints")

@@ -13,6 +13,8 @@ export FLAT_THREADS=${FLAT_THREADS:-4}
 export FLAT_LIB_DIR=${FLAT_LIB_DIR:-/opt/orfs/flow/platforms/asap7/lib/NLDM}
 export FLAT_INSTANCE_SPEFS=${INSTANCE_SPEFS:-}
 top_netlist=${TOP_NETLIST:-$TOP_RUN/layout/final.v}
+bank_func_sdc=${BANK_FUNC_SDC:-constraints/kvs_bank.func.sdc}
+top_func_sdc=${TOP_FUNC_SDC:-constraints/kvs.func.sdc}
 bank_netlist=${BANK_NETLIST:-$BANK_RUN/layout/final.v}
 mkdir -p "$FLAT_OUT"
 
@@ -57,14 +59,20 @@ for mode in $MODES; do
 
     # Time the partition alone at its own budgets, for the pin by pin comparison
     export FLAT_TOP=kvs_bank FLAT_TOP_NETLIST=$bank_netlist FLAT_TOP_SPEF=$bank_spef
-    export FLAT_SDC=constraints/kvs_bank.$mode.sdc FLAT_ALONE_PINS=
+    bank_sdc=constraints/kvs_bank.$mode.sdc
+    top_sdc=constraints/kvs.$mode.sdc
+    if [ "$mode" = func ]; then
+      bank_sdc=$bank_func_sdc
+      top_sdc=$top_func_sdc
+    fi
+    export FLAT_SDC=$bank_sdc FLAT_ALONE_PINS=
     if ! run_timer "kvs_bank_${mode}_$corner" DONE; then
       failed=1
     fi
 
     # Time the whole design flat
     export FLAT_TOP=kvs FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=${TOP_SPEF:-$TOP_RUN/parasitics/$corner.spef}
-    export FLAT_BANK_NETLIST=$bank_netlist FLAT_BANK_SPEF=$bank_spef FLAT_SDC=constraints/kvs.$mode.sdc
+    export FLAT_BANK_NETLIST=$bank_netlist FLAT_BANK_SPEF=$bank_spef FLAT_SDC=$top_sdc
     export FLAT_ALONE_PINS=$FLAT_OUT/pins_kvs_bank_${mode}_$corner.tsv
     if ! run_timer "${mode}_$corner" PASS; then
       failed=1

@@ -11,6 +11,15 @@ from pathlib import Path
 LEVELS = ("kvs_bank", "kvs")
 
 
+def constraint_file(args, level, mode):
+    """Return the constraints of a level and mode: a --sdc entry, else the folder's LEVEL.MODE.sdc."""
+    for entry in args.sdc:
+        key, _, path = entry.partition("=")
+        if key == f"{level}.{mode}":
+            return Path(path)
+    return args.constraints / f"{level}.{mode}.sdc"
+
+
 def hand_over_list(args):
     """Return (level, folder, name, source) of every handed-over file."""
     bank = args.bank
@@ -26,7 +35,7 @@ def hand_over_list(args):
     for corner in args.corners:
         files.append(("kvs_bank", "kvs_bank", f"kvs_bank_{corner}.spef", bank / f"final_{corner}.spef"))
     for mode in args.modes:
-        files.append(("kvs_bank", "kvs_bank", f"kvs_bank.{mode}.sdc", args.constraints / f"kvs_bank.{mode}.sdc"))
+        files.append(("kvs_bank", "kvs_bank", f"kvs_bank.{mode}.sdc", constraint_file(args, "kvs_bank", mode)))
     files.append(("kvs_bank", "kvs_bank", "kvs_bank.views.sdc", bank / "views" / "kvs_bank.views.sdc"))
 
     # Top: merged stream, netlist, parasitics, constraints, abstract and timing models
@@ -35,7 +44,7 @@ def hand_over_list(args):
     for corner in args.corners:
         files.append(("kvs", "kvs", f"kvs_{corner}.spef", top / f"final_{corner}_func.spef"))
     for mode in args.modes:
-        files.append(("kvs", "kvs", f"kvs.{mode}.sdc", args.constraints / f"kvs.{mode}.sdc"))
+        files.append(("kvs", "kvs", f"kvs.{mode}.sdc", constraint_file(args, "kvs", mode)))
     files.append(("kvs", "kvs", "kvs.lef", top / "views" / "kvs.lef"))
     for corner in args.corners:
         files.append(("kvs", "kvs", f"kvs_{corner}.lib", top / "views" / f"kvs_{corner}.lib"))
@@ -91,6 +100,9 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--flat-runs", nargs="+", required=True, help="MODE:CORNER of each flat run")
     parser.add_argument("--run", default="local", help="run name, or LEVEL=RUN words")
+    parser.add_argument("--sdc", action="append", default=[], metavar="LEVEL.MODE=PATH",
+                        help="constraints of one level and mode, in place of the folder's")
+    parser.add_argument("--grade", help="speed grade that the manifest names")
     args = parser.parse_args()
 
     try:
@@ -129,8 +141,10 @@ def main():
         f"commit {commit}",
         f"tree {state}",
         f"runs kvs_bank {runs['kvs_bank']}, kvs {runs['kvs']}",
-        "",
     ]
+    if args.grade:
+        lines.append(f"grade {args.grade}")
+    lines.append("")
     header = ("file", "bytes", "sha256", "run", "source")
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
     for row in [header] + rows:
