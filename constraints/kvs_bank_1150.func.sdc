@@ -35,18 +35,26 @@ set beat_data_share 0.72
 set credit_share 0.65
 set read_data_share 0.79
 set other_share 0.65
-# Port budgets count from the clock arrival at one named register
-# The register nearest the mean arrival changes with hundredths of a ps of clock movement, and with it the clock
+
+# Port budgets count from the mean clock arrival, through one named register
+# The register nearest the mean changes with hundredths of a ps of clock movement, and with it the clock
 # reconvergence credit of every port path. The grade names the read data register that lay nearest the mean at SS
-# in its first routed layout (run G1). The flow's final timing reports its distance from the mean at each corner.
+# in its first routed layout (run G1), and every delay takes up that register's distance from the mean, so that
+# the budgets still count from the mean. With several corners loaded the distance is left at 0, which moves the
+# budgets of the flow's tree and repair stages by a few ps.
 set bank_clock_reference {rd_data\[402\]$_SDFF_PP0_/CLK}
 source /opt/signoff/sdc.tcl
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set reference_pins [get_pins $bank_clock_reference]
-  if {[llength $reference_pins] != 1} { error "the reference register $bank_clock_reference is not one pin" }
-  set outside [list -clock clk -reference_pin $reference_pins]
-} else {
-  set outside [list -clock clk]
+set outside [at_mean_arrival clk]
+set reference_offset 0.0
+if {[llength $outside] > 2} {
+  set reference_pin [get_pins $bank_clock_reference]
+  if {[llength $reference_pin] != 1} { error "the reference register $bank_clock_reference is not one pin" }
+  set outside [list -clock clk -reference_pin $reference_pin]
+  if {![catch {mean_clock_arrival clk} mean_arrival]} {
+    set reference_arrival [expr {([get_property $reference_pin arrival_min_rise] + \
+      [get_property $reference_pin arrival_max_rise]) / 2}]
+    set reference_offset [expr {$reference_arrival - $mean_arrival}]
+  }
 }
 
 # Least outside delays in ps
@@ -58,35 +66,35 @@ set beat_min 35
 set read_data_min -10
 
 # Registered reset from the spine
-set_input_delay {*}$outside -max [expr {$other_share * $clock_period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {$other_share * $clock_period - $reference_offset}] [get_ports rst_n]
+set_input_delay {*}$outside -min [expr {-$reference_offset}] [get_ports rst_n]
 
 # Read command
 set read_command [get_ports {rc_valid rc_row[*]}]
-set_input_delay {*}$outside -max [expr {$request_share * $clock_period}] $read_command
-set_input_delay {*}$outside -min $request_min $read_command
+set_input_delay {*}$outside -max [expr {$request_share * $clock_period - $reference_offset}] $read_command
+set_input_delay {*}$outside -min [expr {$request_min - $reference_offset}] $read_command
 
 # Write beat control
 set beat_control [get_ports {wc_valid wc_half}]
-set_input_delay {*}$outside -max [expr {$beat_control_share * $clock_period}] $beat_control
-set_input_delay {*}$outside -min $beat_min $beat_control
+set_input_delay {*}$outside -max [expr {$beat_control_share * $clock_period - $reference_offset}] $beat_control
+set_input_delay {*}$outside -min [expr {$beat_min - $reference_offset}] $beat_control
 
 # Write row and data
 set beat_data [get_ports {wc_row[*] wc_data[*]}]
-set_input_delay {*}$outside -max [expr {$beat_data_share * $clock_period}] $beat_data
-set_input_delay {*}$outside -min $beat_min $beat_data
+set_input_delay {*}$outside -max [expr {$beat_data_share * $clock_period - $reference_offset}] $beat_data
+set_input_delay {*}$outside -min [expr {$beat_min - $reference_offset}] $beat_data
 
 # Write credit return
-set_output_delay {*}$outside -max [expr {$credit_share * $clock_period}] [get_ports {wc_credit[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {wc_credit[*]}]
+set_output_delay {*}$outside -max [expr {$credit_share * $clock_period + $reference_offset}] [get_ports {wc_credit[*]}]
+set_output_delay {*}$outside -min $reference_offset [get_ports {wc_credit[*]}]
 
 # Read data
 set read_data [get_ports {rd_valid rd_data[*]}]
-set_output_delay {*}$outside -max [expr {$read_data_share * $clock_period}] $read_data
-set_output_delay {*}$outside -min $read_data_min $read_data
+set_output_delay {*}$outside -max [expr {$read_data_share * $clock_period + $reference_offset}] $read_data
+set_output_delay {*}$outside -min [expr {$read_data_min + $reference_offset}] $read_data
 
 # Scan chain ends
-set_input_delay {*}$outside -max [expr {$other_share * $clock_period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {$other_share * $clock_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {$other_share * $clock_period - $reference_offset}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min [expr {-$reference_offset}] [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {$other_share * $clock_period + $reference_offset}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $reference_offset [get_ports {scan_out[*]}]

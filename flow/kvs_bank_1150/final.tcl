@@ -20,9 +20,9 @@ write_spef $build_dir/final_$corner.spef
 puts "final: wrote $build_dir/final_$corner.spef"
 
 # Read the wires, the constraints behind the tree, then the wires again
-# The port budgets take their reference register from the arrivals when the constraints are read, which the
-# extraction above does not give until its file is read. A load set by the constraints is timed rightly only
-# once the wires are read after it.
+# The port budgets take the reference register's distance from the mean arrival when the constraints are read,
+# which the extraction above does not give until its file is read. A load set by the constraints is timed
+# rightly only once the wires are read after it.
 read_spef $build_dir/final_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -34,10 +34,7 @@ source $::env(FLOW_DIR)/common/reports.tcl
 stage_reports final_$corner
 
 # Report the reference register's distance from the mean clock arrival
-set reference_pin [get_pins $bank_clock_reference]
-set reference_arrival [expr {([get_property $reference_pin arrival_min_rise] + [get_property $reference_pin arrival_max_rise]) / 2}]
-puts [format "final_%s: reference register %.1f ps from the mean clock arrival" $corner \
-  [expr {$reference_arrival - [mean_clock_arrival clk $corner]}]]
+puts [format "final_%s: reference register %.2f ps from the mean clock arrival" $corner $reference_offset]
 
 # Report the clock tree
 source $::env(FLOW_DIR)/kvs_bank/clock_report.tcl
