@@ -28,10 +28,11 @@ set_load 10 [all_outputs]
 
 # Outside shares of the period
 # The read data and the write row and data give the spine more than 65%, because their wires cross the spine. The
-# shares come from the flat slack of each port group, in the one revision of the port budgets.
+# grade starts from the 1.06 GHz shares, and its one revision, from the flat slack of each port group in run G8,
+# moves 3% of the write row and data to the partition.
 set request_share 0.65
 set beat_control_share 0.65
-set beat_data_share 0.72
+set beat_data_share 0.69
 set credit_share 0.65
 set read_data_share 0.79
 set other_share 0.65

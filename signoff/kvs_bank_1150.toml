@@ -25,8 +25,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Partition port budgets at 869 ps, before the revision from the grade's first flat run
-# The outside takes 65% of the period, the write row and data 72% and the read data 79%, each rounded down to
+# Partition port budgets at 869 ps, as revised once from the flat slack of each port group in run G8
+# The outside takes 65% of the period, the write row and data 69% and the read data 79%, each rounded down to
 # 0.1 ps. The least input delay stays 35.8 ps and is not scaled, because it is a hold figure.
 [[timing.port]]
 name = "*"
@@ -37,11 +37,11 @@ load_ff = 10
 
 [[timing.port]]
 name = "wc_row*"
-input_ns = [0.0358, 0.6256]
+input_ns = [0.0358, 0.5996]
 
 [[timing.port]]
 name = "wc_data*"
-input_ns = [0.0358, 0.6256]
+input_ns = [0.0358, 0.5996]
 
 [[timing.port]]
 name = "rd_*"
