@@ -32,6 +32,7 @@ foreach corner [dict keys $timing_corners] {
 
 # Repair setup and hold on the extracted wires at both corners
 # Changed nets are routed again, so the router's violations are counted once more.
+keep_port_tree scan_en
 pnr_repair_routed_timing $platform_dir/rcx_patterns.rules $setup_margin $routed_hold_margin $report_dir/eco.drc.rpt
 foreach corner [dict keys $timing_corners] {
   puts [format "eco: repaired, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
@@ -41,6 +42,51 @@ puts [format "eco: SLVT %.1f%% of the standard cells" [expr {100 * [slvt_share $
 set violations [router_violations $report_dir/eco.drc.rpt]
 puts "eco: $violations violations after the repair"
 if {$violations > 0} { error "eco: the repair left $violations violations, see $report_dir/eco.drc.rpt" }
+
+# Trim the hold buffers that paths under the setup margin pay for, size up the drivers of slow constant port trees, route the
+# changed nets again and repair once more
+# On its routed wires the test mode buffer of G14 reached 370 ps at the core's reset synchronizer. A second and
+# third round changed nothing in G16.
+set trim [expr {[worst_slack -max -corner slow] < $setup_margin}]
+if {$trim || [llength $routed_port_trees]} {
+  global_route -start_incremental
+  set trimmed [expr {$trim ? [trim_hold_buffers $setup_margin $hold_trim_threshold] : {}}]
+  foreach port $routed_port_trees {
+    size_port_tree_drivers $port $test_port_slew_target {}
+    keep_port_tree $port
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_trim.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [router_violations $report_dir/eco_trim.drc.rpt]
+  puts "eco: [llength $trimmed] hold buffers taken out, $violations violations after routing the changed nets"
+  if {$violations > 0} { error "eco: routing the changed nets left $violations violations" }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_trim.spef
+  read_spef $build_dir/eco_trim.spef
+  pnr_repair_routed_timing $platform_dir/rcx_patterns.rules $setup_margin $routed_hold_margin $report_dir/eco_again.drc.rpt
+  set violations [router_violations $report_dir/eco_again.drc.rpt]
+  puts "eco: $violations violations after the second repair"
+  if {$violations > 0} { error "eco: the second repair left $violations violations" }
+  foreach corner [dict keys $timing_corners] {
+    puts [format "eco: repaired again, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+# Swap the scan flops that start a path missing setup to LVT
+# The repairs may not change a scan flop, since the flow bars them to keep synthesis from using them, so a slow
+# RVT flop stays at the head of a late path (G15: 132 ps from clock to QN at ``rdat_data[324]``). The LVT twin has
+# the same footprint and pins, and the wires stay as routed. Swapped under the setup margin, 59 flops took 7 ps of
+# hold at FF for 0.4 ps of setup (G18).
+if {[worst_slack -max -corner slow] < 0} {
+  set swapped [swap_start_flops 0 R L]
+  foreach corner [dict keys $timing_corners] {
+    puts [format "eco: %d start flops in LVT, %s setup WNS %.1f ps, hold WNS %.1f ps" [llength $swapped] $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+puts [format "eco: SLVT %.1f%% of the standard cells" [expr {100 * [slvt_share $slvt_pattern]}]]
 
 # Fill the rows
 filler_placement $filler_cells

@@ -178,6 +178,7 @@ foreach corner [dict keys $timing_corners] {
 
 # Repair setup and hold together at both corners
 # Repaired apart, hold buffers went before the request and write ports, whose setup they then cut.
+keep_port_tree scan_en
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 if {[worst_slack -max] < 0} { repair_setup_graded cts 0 $slvt_pattern $slvt_stop_share }
 

@@ -35,7 +35,20 @@ set trunk_reserve_share 0.15
 lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Stages on the routes
-# The trunk's nets are routed in detail before the rest.
+# The trunk's nets are routed in detail before the rest. The 1.06 GHz grade's routed hold margin of 28 ps covered
+# 9 ps between the reference registers of the flow's two-corner session and sign-off's, and 9 ps of extraction
+# that read hold better than sign-off's. The grade extracts with sign-off's via resistances, so its margin keeps
+# the first part and 10 ps beside it (G9: the hold buffers of 28 ps cost the write data inputs their setup).
 set corners_script kvs/corners.tcl
 set first_net_drivers {clk_root* clk_middle* clk_branch_* clk_tap_*_leg_*}
-set routed_hold_margin $route_hold_margin
+set routed_hold_margin 19
+
+# Test ports
+# The scan enable's drivers are sized up on the global routes, and those of test mode on the routed wires, until
+# each of their nets is under this slew at SS, in ps, which leaves room under the library's 320 ps.
+set test_port_slew_target 220
+set routed_port_trees {test_mode}
+
+# Hold buffers that a path under the setup margin may shed: those with this much hold slack, in ps, or more,
+# which is the routed hold margin and the delay of one buffer at FF
+set hold_trim_threshold [expr {$routed_hold_margin + 15}]

@@ -42,6 +42,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # Repair setup, then hold at both corners
+keep_port_tree scan_en
 repair_setup_graded cts $setup_margin $slvt_pattern $slvt_stop_share
 repair_timing -hold -hold_margin $hold_margin
 

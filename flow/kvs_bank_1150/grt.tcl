@@ -31,6 +31,7 @@ puts "route: global route of $signal_layers ended without overflow"
 # Repair on the global routes
 estimate_parasitics -global_routing
 repair_design
+keep_port_tree scan_en
 repair_setup_graded grt $setup_margin $slvt_pattern $slvt_stop_share
 repair_timing -hold -hold_margin $hold_margin
 

@@ -27,3 +27,10 @@ lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 set corners_script kvs_bank/corners.tcl
 set first_net_drivers {}
 set routed_hold_margin $hold_margin
+
+# Hold buffers that a path under the setup margin may shed: those with this much hold slack, in ps, or more,
+# which is the routed hold margin and the delay of one buffer at FF
+set hold_trim_threshold [expr {$routed_hold_margin + 15}]
+
+# Constant ports whose trees are sized on the routed wires: none, since the partition's passed sign-off as built
+set routed_port_trees {}
