@@ -469,3 +469,13 @@ grade-handoff: $(GBANK)/final.gds $(GVIEWS_LEF) $(GBANK_REPORTS)/final.summary $
 
 # Release 1.4's hand-off, then the grade's beside it
 handoff: grade-handoff
+
+# Picture of the grade's routed top, for the README
+grade-top-picture: $(GTOP)/final.odb
+	@echo "picture: routed kvs_1150"
+	@mkdir -p doc/images
+	$(call logged,$(GTOP)/logs/routed_picture.log,env QT_QPA_PLATFORM=offscreen $(GTOP_ENV) PICTURE_DEF=$(GTOP)/final.def \
+	  PICTURE_RESOLUTION=0.5 PICTURE_PNG=doc/images/kvs_1150_routed.png openroad -no_init -exit scripts/layout_picture.tcl)
+	@echo "picture: wrote doc/images/kvs_1150_routed.png"
+
+.PHONY: grade-top-picture

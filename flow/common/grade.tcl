@@ -279,3 +279,49 @@ proc swap_start_flops {slack from to} {
   return $swapped
 }
 
+# Count the pins over their slew or load limits
+proc limit_violations {} {
+  set count 0
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  foreach line [split $report \n] {
+    if {[string match *VIOLATED* $line]} { incr count }
+  }
+  return $count
+}
+
+# Size up, one drive step, the driver of every pin over its slew or load limit, keeping function and flavour
+proc size_up_slow_drivers {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set sized {}
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    foreach driver $drivers {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {$name in $sized} continue
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.+?)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> base drive fast flavour]} continue
+      set current [string map {p .} $drive]
+      set best ""
+      set best_drive Inf
+      foreach lib [$db getLibs] {
+        foreach candidate [$lib getMasters] {
+          if {![regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" [$candidate getName] -> other]} continue
+          if {$other > $current && $other < $best_drive} {
+            set best [$candidate getName]
+            set best_drive $other
+          }
+        }
+      }
+      if {$best eq "" || [[$block findInst $name] isDoNotTouch]} continue
+      replace_cell $inst $best
+      lappend sized $name
+    }
+  }
+  return $sized
+}

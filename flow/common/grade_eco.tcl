@@ -86,6 +86,29 @@ if {[worst_slack -max -corner slow] < 0} {
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
 }
+
+# Size up the drivers of the nets that the trim left over their slew limit
+# Hold buffers that the trim takes out may have carried a long net, and the second repair left such nets at up to
+# 380 ps at SS (G19). repair_design here cost 300 ps of setup even with the clock nets held (G20), so only the
+# drivers of the pins over their limits are sized up, in place.
+set slew_pins [limit_violations]
+if {$slew_pins} {
+  global_route -start_incremental
+  set sized [size_up_slow_drivers]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_slew.drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [router_violations $report_dir/eco_slew.drc.rpt]
+  if {$violations > 0} { error "eco: routing after sizing for slew left $violations violations" }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_slew.spef
+  read_spef $build_dir/eco_slew.spef
+  foreach corner [dict keys $timing_corners] {
+    puts [format "eco: %d pins over their limits, %d drivers sized up, %s setup WNS %.1f ps, hold WNS %.1f ps, %d pins left" \
+      $slew_pins [llength $sized] $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] \
+      [limit_violations]]
+  }
+}
 puts [format "eco: SLVT %.1f%% of the standard cells" [expr {100 * [slvt_share $slvt_pattern]}]]
 
 # Fill the rows
