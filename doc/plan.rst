@@ -1473,7 +1473,8 @@ microarchitecture, the pipeline and the read latency do not change.
 The grade is a new implementation of both levels from the revision 3 sources, not an ECO. The partition and the top
 are synthesized, placed, clocked and routed at 869 ps from their first run. The 1.06 GHz grade keeps its RTL,
 patches, constraints and flow scripts byte for byte, and releases 1.1 to 1.4 stay buildable and signed off at head.
-No layout of the grade has been run yet, so this section gives rules and no measured figure of the grade.
+This section was written before the grade's first layout run and gives rules. The runs and their figures are
+recorded in *The 1.15 GHz grade: both levels at 869 ps*.
 
 Port budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,7 +11,8 @@ option, which later runs and releases compare with (B8 and T17 until release 1.0
 ``kvs_bank_spares`` and ``kvs_eco_spares``). flat_timing.rst is the flat timing summary per instance of the
 released layouts P4 and M13, and release.rst records the release runs S2 to S8. eco_register_map.rst records the
 ECO runs E1 to E7, bank_spares.rst the partition ECO runs P1 to P4, and metal_rev3.rst the metal-only runs M1 to
-M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``.
+M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``. grade_1150.rst records the runs G1 to
+G22 of the 1.15 GHz grade, whose partition sign-off G9 wrote the rows of ``kvs_bank_1150``.
 
 .. list-table::
    :header-rows: 1
@@ -601,3 +602,83 @@ M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``.
      - 0 beyond stock markers
      - as B9, T27, E7, P4 and M13
      - release.rst
+   * - G1
+     - kvs_bank_1150, starting budgets
+     - whole sign-off (PASS but record)
+     - +14.7 (sign-off)
+     - 0
+     - +12.5 (FF, sign-off)
+     - 0
+     - 0
+     - 139.968 x 98.28 um
+     - grade_1150.rst
+   * - G7
+     - kvs_bank_1150, named reference register
+     - whole sign-off (FAIL: sdc)
+     - +15.8
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 139.968 x 98.28 um
+     - grade_1150.rst
+   * - G9
+     - kvs_bank_1150, revised budgets
+     - whole sign-off (PASS)
+     - +18.3 (sign-off)
+     - 0
+     - +15.6 (FF, sign-off)
+     - 0
+     - 0 beyond stock markers
+     - 139.968 x 98.28 um, 54.9%
+     - grade_1150.rst
+   * - G3
+     - kvs_1150, trunk capacity cut to global route
+     - global route
+     - -199.0
+     - 
+     - 
+     - 0
+     - not routed
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - G8
+     - kvs_1150 with G8's partition
+     - whole sign-off (FAIL: electrical)
+     - +33.3 (sign-off)
+     - 0
+     - +23.0 (FF, sign-off)
+     - 0
+     - 0
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - G9
+     - kvs_1150 with G9's partition
+     - whole sign-off (FAIL: slack, electrical)
+     - -4.9 (sign-off)
+     - -19.3
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - G21
+     - kvs_1150, hold trim and driver sizing
+     - whole sign-off (PASS), own checks (FAIL: level checks, pins 1 nm off)
+     - +15.1 (sign-off)
+     - 0
+     - +18.1 (FF, sign-off)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - G22
+     - kvs_1150, T27's pin shapes exactly
+     - final timing
+     - -47.7
+     - -6,324
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 601.344 x 254.61 um
+     - grade_1150.rst

@@ -29,6 +29,18 @@ kvs_bank,setup_slack_ns,0.0294
 kvs_bank,synth_cells,7174
 kvs_bank,timed_endpoints,10724
 kvs_bank,wire_length_um,119981
+kvs_bank_1150,cell_area_um2,1744.67
+kvs_bank_1150,core_area_um2,13499.9
+kvs_bank_1150,die_area_um2,13756.1
+kvs_bank_1150,excepted_endpoints,0
+kvs_bank_1150,exceptions,2
+kvs_bank_1150,hold_slack_ns,0.015594
+kvs_bank_1150,period_ns,0.869
+kvs_bank_1150,power_mw,35.0527
+kvs_bank_1150,setup_slack_ns,0.018316
+kvs_bank_1150,synth_cells,7165
+kvs_bank_1150,timed_endpoints,10724
+kvs_bank_1150,wire_length_um,118451
 kvs_bank_spares,cell_area_um2,1687.66
 kvs_bank_spares,core_area_um2,13499.9
 kvs_bank_spares,die_area_um2,13756.1
