@@ -264,8 +264,8 @@ beats are the rows of those tokens, token by token and in k order within a token
 The block has a queue of four requests and controls it with credits. After a core reset it gives you four
 credits (see `Initial credits`_). You may send a request only while you hold a credit, and each request spends
 one. A request sent without a credit is still accepted while the queue has room. A request that arrives while
-four requests are queued is dropped, even when an entry frees at that same edge. It sets ``READ_OVERRUN``, and no
-beat and no credit follow it.
+four requests are queued is dropped, even when an entry frees at that same edge. It sets ``READ_OVERRUN`` at the
+edge after the dropped request, and no beat and no credit follow it.
 
 The block frees a request's queue entry when it looks up the request's last row, and ``rreq_credit`` is high
 for the one cycle after that. Credits return in request order. You sample a request's credit at least 5 edges
@@ -304,7 +304,7 @@ accepts R, and the transfer that carried it was placed and not dropped. For a fi
 - A row of a complete token returns the stored data. If that token is not yet committed, the row waits until
   it is, and it can leave one cycle later than the commit would allow.
 - Every other row returns an error beat at its turn and never waits. This covers a token that is not complete
-  for R, a token at 64 or above, and a row on a page that is not mapped.
+  for R, a token at 64 or above, and a row on a page that is not mapped. An error row reads no bank.
 
 The block reads the sequence's state in the cycle after the edge that accepts R. It keeps the accepted length,
 which by then includes a last beat placed at that edge. For each last beat of the sequence that is still waiting
@@ -323,9 +323,10 @@ Beats and transfers
 -------------------
 
 A beat is transferred at a ``clk`` edge where ``wr_valid`` and ``wr_ready`` are both 1. ``wr_ready`` comes from
-a register and does not depend on ``wr_valid``. You may leave ``wr_valid`` low between the beats of a transfer,
-but you must not place another transfer between them. A transfer is every beat from the first beat after a
-``wr_last`` beat (or after a core reset) up to and including the next beat with ``wr_last`` high.
+a register and does not depend on ``wr_valid``. ``wr_valid`` may fall, and the beat change, while ``wr_ready`` is
+0. You may leave ``wr_valid`` low between the beats of a transfer, but you must not place another transfer
+between them. A transfer is every beat from the first beat after a ``wr_last`` beat (or after a core reset) up to
+and including the next beat with ``wr_last`` high.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +345,7 @@ Ready
 -----
 
 The block buffers two accepted beats that are not yet placed, and ``wr_ready`` falls when both places are
+taken. ``wr_ready`` is registered from the two places, so it is 0 in the cycle after an edge that leaves both
 taken. ``wr_ready`` is 0 only in these cases:
 
 - During a core reset, and up to the third ``clk`` edge after ``rst_n`` rises (see `Core reset`_).
@@ -361,10 +363,11 @@ run at one beat per cycle.
 Lengths
 -------
 
-A beat is placed when the block has checked it and found its page, one or more cycles after it was accepted.
-The accepted length rises by 1 when an append's last beat is placed, and by 8 when a fill's last beat is
-placed. The committed length rises in the same steps when that last beat is issued to its bank. A transfer that
-is dropped moves neither length.
+A beat is placed when the block has checked it and found its page. A beat accepted at edge A is placed at A+1 and
+issued to its bank at A+2. It is later only behind a held first beat (one edge) or a wait for a write credit (at
+most 4 cycles each, see `Ready`_). The accepted length rises by 1 when an append's last beat is placed, and by 8
+when a fill's last beat is placed. The committed length rises in the same steps when that last beat is issued to
+its bank. A transfer that is dropped moves neither length.
 
 Page allocation
 ---------------
@@ -410,7 +413,8 @@ bit of ``ERROR`` is set.
 
 A transfer sets only the bit of its first fault. At a first beat the block checks ``BEAT_ORDER`` (``wr_last`` on
 that beat) first, then ``SEQ_FULL`` or ``FILL_PAGE``, then ``NO_PAGE``, so a fill of the wrong page while no
-page is free sets ``FILL_PAGE``. The bit set is always the lowest-numbered of the faults found at that beat.
+page is free sets ``FILL_PAGE``. The bit set is always the lowest-numbered of the faults found at that beat. A
+fault sets its bit at the edge after the block checks the faulty beat.
 
 Beats of a dropped transfer that were already issued to a bank stay in its rows. They lie at or beyond the
 accepted length, so no read returns them, and the next good transfer to those rows overwrites them.
@@ -428,6 +432,9 @@ holds:
 - A beat of the sequence is in the append path of the spine and not yet issued to its bank.
 - A transfer of the sequence is partly accepted, from the handshake of its first beat until its last beat is
   placed or dropped. The transfer is counted under the ``wr_seq`` of its first beat.
+
+A release held by a transfer takes effect at the fourth edge after the transfer's last beat is accepted, later
+by the waits of `Ready`_.
 
 At that edge the block returns every physical page mapped by the sequence to the free pages, clears the
 sequence's eight table entries and both its lengths, and sets ``ERROR.RELEASE_DONE`` (see `Release done`_).
@@ -530,9 +537,9 @@ cycles of the access phase with ``pready`` low, once both clock domains have lef
      - 1, no effect
 
 A read of ``ERROR`` shows a bit set in the core within 3 ``pclk`` cycles. A write of 1 to an ``ERROR`` bit
-clears it. The write completes 3 ``pclk`` cycles after the core has cleared the bit, so by then the read copy
-and ``irq`` show the bit clear, unless a new fault has set it again. If a fault sets a bit in the same cycle in
-which a write clears it, the bit stays set.
+clears it. The write completes 7 to 8 ``pclk`` cycles after the core has cleared the bit, so by then the read
+copy and ``irq`` show the bit clear, unless a new fault has set it again. If a fault sets a bit in the same cycle
+in which a write clears it, the bit stays set.
 
 An access whose setup phase falls while the ``pclk`` domain is in reset, or in the last edges of its reset
 synchronizer, is held with ``pready`` = 0 and completes normally after the reset is released. The block answers
@@ -541,7 +548,7 @@ command, which may be before the release takes effect.
 
 ``irq`` is a register in the ``pclk`` domain. It is the OR over the synchronized ``ERROR`` bits masked by
 ``IRQ_ENABLE``, so it rises within 4 ``pclk`` cycles after a fault and stays high until the bits are cleared or
-disabled.
+disabled. ``irq`` follows a write of ``IRQ_ENABLE`` from the edge at which the write completes.
 
 Error beats
 -----------
@@ -559,11 +566,10 @@ the edge is not visible, a testbench must accept the bit as set after a clearing
 was sampled between the first cycle of the write's ``psel`` and the write's completion. An error beat sampled
 after the write has completed always sets the bit again.
 
-A core reset clears ``ERROR_BEAT`` together with the beats in flight. A beat never leaves the block at or after
-the first ``clk`` edge at which the reset is asserted (`Core reset`_), so no beat from before a core reset sets
-the bit after it. An APB reset alone clears ``IRQ_ENABLE`` and the ``pclk`` copy, but not the bit in the core.
-After the APB reset the copy shows the bit again within 3 ``pclk`` cycles, and ``irq`` stays 0 until
-``IRQ_ENABLE`` is written.
+A core reset clears ``ERROR_BEAT`` together with the beats in flight. A beat sampled at the first ``clk`` edge of a
+core reset sets nothing, and no beat follows it. An APB reset alone clears ``IRQ_ENABLE`` and the ``pclk`` copy,
+but not the bit in the core. After the APB reset the copy shows the bit again within 3 ``pclk`` cycles, and ``irq``
+stays 0 until ``IRQ_ENABLE`` is written.
 
 Release done
 ------------
@@ -718,10 +724,10 @@ may go either way, the table says that the order is free.
 Clocks and resets
 =================
 
-``clk`` and ``pclk`` are asynchronous and both run while either reset is asserted. ``rst_n`` resets the
-``clk`` domain and ``presetn`` the ``pclk`` domain. Each reset is asserted asynchronously and released through a
-synchronizer after two edges of its clock. No port accepts a transfer while the logic behind it is in reset.
-``wr_ready`` falls as soon as ``rst_n`` falls and ``pready`` as soon as ``presetn`` falls, so no transfer
+``clk`` and ``pclk`` are asynchronous. Both clocks run continuously, also while either reset is asserted. ``rst_n``
+resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each reset is asserted asynchronously and released
+through a synchronizer after two edges of its clock. No port accepts a transfer while the logic behind it is in
+reset. ``wr_ready`` falls as soon as ``rst_n`` falls and ``pready`` as soon as ``presetn`` falls, so no transfer
 completes at an edge where its domain is in reset.
 
 Core reset
@@ -744,7 +750,8 @@ is 0. ``IRQ_ENABLE`` is kept.
   ``prdata`` = 0 and has no effect. An access that is waiting for the core when the APB side sees the reset ends
   the same way. A command that the core had not seen before its reset is never executed after it, and after its
   reset the core executes nothing until it has seen the APB side idle. In the 3 ``pclk`` edges after ``rst_n``
-  falls or rises, the order is free.
+  falls or rises, the order is free. An access whose first ``psel`` cycle falls in those edges, or that waits for
+  the core at one of them, may end either way.
 
 APB reset
 ---------
