@@ -61,9 +61,9 @@
       "+test=page_cross",
       "+test=ordering",
       "+test=errors",
-      "+test=release",
+      "+test=release,release_done",
       "+test=apb",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets,release_done_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
       "+test=findings",
       "+test=random +seed=1",

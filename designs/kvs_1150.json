@@ -1,23 +1,23 @@
 {
   "top": "kvs",
   "files": [
-    "build/rev3/src/rtl/kvs_pkg.sv",
-    "build/rev3/src/rtl/kvs_sync.sv",
-    "build/rev3/src/rtl/kvs_reset_sync.sv",
-    "build/rev3/src/rtl/kvs_clock_gate.sv",
-    "build/rev3/src/rtl/kvs_sram.sv",
-    "build/rev3/src/rtl/kvs_wbuf.sv",
-    "build/rev3/src/rtl/kvs_bank.sv",
-    "build/rev3/src/rtl/kvs_wr_ingress.sv",
-    "build/rev3/src/rtl/kvs_page_table.sv",
-    "build/rev3/src/rtl/kvs_free_list.sv",
-    "build/rev3/src/rtl/kvs_seq_state.sv",
-    "build/rev3/src/rtl/kvs_wr_issue.sv",
-    "build/rev3/src/rtl/kvs_read_seq.sv",
-    "build/rev3/src/rtl/kvs_return_mux.sv",
-    "build/rev3/src/rtl/kvs_apb_regs.sv",
-    "build/rev3/src/rtl/kvs_apb_bridge.sv",
-    "build/rev3/src/rtl/kvs.sv"
+    "rtl/kvs_pkg.sv",
+    "rtl/kvs_sync.sv",
+    "rtl/kvs_reset_sync.sv",
+    "rtl/kvs_clock_gate.sv",
+    "rtl/kvs_sram.sv",
+    "rtl/kvs_wbuf.sv",
+    "rtl/kvs_bank.sv",
+    "rtl/kvs_wr_ingress.sv",
+    "rtl/kvs_page_table.sv",
+    "rtl/kvs_free_list.sv",
+    "rtl/kvs_seq_state.sv",
+    "rtl/kvs_wr_issue.sv",
+    "rtl/kvs_read_seq.sv",
+    "rtl/kvs_return_mux.sv",
+    "rtl/kvs_apb_regs.sv",
+    "rtl/kvs_apb_bridge.sv",
+    "rtl/kvs.sv"
   ],
   "inc": [],
   "clocks": [
@@ -47,10 +47,10 @@
   "bench": {
     "top": "kvs_tb",
     "files": [
-      "build/rev3/src/model/kvs_ref.sv",
-      "build/rev3/src/tb/kvs_tb_if.sv",
-      "build/rev3/src/tb/kvs_bench.sv",
-      "build/rev3/src/tb/kvs_tb.sv"
+      "model/kvs_ref.sv",
+      "tb/kvs_tb_if.sv",
+      "tb/kvs_bench.sv",
+      "tb/kvs_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/rev3/src/model/kvs_ref.sv",
+  "model": "model/kvs_ref.sv",
   "macros": [
     "kvs_bank",
     "fakeram_256x128"

@@ -1,4 +1,4 @@
-# Spare cells of the partition, by ECO on its routed layout B9, and the released top E7 with it
+# Spare cells of the partition, by ECO on its routed layout B9, and the top with it
 
 SPARED := build/kvs_bank_spares
 SPARED_STAMPS := $(SPARED)/stamps
@@ -160,18 +160,23 @@ bank-spares-layout: $(SPARED)/final.gds $(SPARED_VIEWS)/kvs_bank.lef $(SPARED_RE
 .PHONY: bank-spares-edit bank-spares-route bank-spares-compare bank-spares-layout
 
 # ----------------------------------------------------------------------------
-# Release 1.3's top: E7 as run S6 built it, merged and timed with the spared partition
+# The top, merged and timed with the spared partition
+# The top is built against B9's views, whose arcs P4's match to 0.16 ps, and P4 takes B9's place in its stream,
+# its final timing and its sign-off.
 
-SPARED_TOP := build/kvs_eco_spares
+SPARED_TOP := build/kvs_spared
 SPARED_TOP_LOGS := $(SPARED_TOP)/logs
 
-# Take E7's layout once its sums are S6's
-$(SPARED_TOP)/final.odb: $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v bank_eco/top_start.sha256
-	@echo "spares: top against E7 of run S6"
+# Spare flops of both levels stand unclocked and out of the chains
+SPARE_FLOPS := --spare 'spare_*' --spare-reason "a spare flop stands unclocked and out of the chains until a \
+  metal-only change uses it"
+
+# Take the routed top
+$(SPARED_TOP)/final.odb: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v
+	@echo "spares: top with the spared partition"
 	@mkdir -p $(@D)
-	@sha256sum --check bank_eco/top_start.sha256 || { echo "FAIL: the top is not E7 bit for bit"; exit 1; }
-	@cp $(ECO)/final.def $(ECO)/final.v $(SPARED_TOP)/
-	@cp $(ECO)/final.odb $@
+	@cp $(TOP)/final.def $(TOP)/final.v $(SPARED_TOP)/
+	@cp $(TOP)/final.odb $@
 
 SPARED_TOP_GDS_LEFS := $(BANK_GDS_LEFS:$(MACRO_LEFS)=) $(SPARED_VIEWS)/kvs_bank.lef
 SPARED_TOP_GDS_INPUTS := $(SPARED_TOP)/final.odb $(SPARED)/final.gds $(SPARED_VIEWS)/kvs_bank.lef scripts/stream_gds.py
@@ -179,13 +184,13 @@ $(SPARED_TOP)/stamps/gds.hash: $(SPARED_TOP_GDS_INPUTS) FORCE
 	$(call content_stamp,$(SPARED_TOP_GDS_INPUTS) $(SPARED_TOP)/final.def,$(SPARED_TOP_GDS_LEFS) $(BANK_GDS_CELLS))
 
 $(SPARED_TOP)/final.gds: $(SPARED_TOP)/stamps/gds.hash
-	@echo "gds: E7 with the spared kvs_bank"
+	@echo "gds: kvs with the spared kvs_bank"
 	$(call logged,$(SPARED_TOP_LOGS)/gds.log,klayout -zz -r scripts/stream_gds.py -rd def_file=$(SPARED_TOP)/final.def \
 	  -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(SPARED_TOP_GDS_LEFS)" \
 	  -rd gds_files="$(BANK_GDS_CELLS)" -rd block_files=$(SPARED)/final.gds -rd allow_empty='fakeram_.*')
 	@grep -h "^gds:" $(SPARED_TOP_LOGS)/gds.log
 
-# Timing of E7 with the spared partition's views, one corner a session, in both modes
+# Timing of the top with the spared partition's views, one corner a session, in both modes
 SPARED_TOP_ENV = $(TOP_LATE_ENV) BUILD_DIR=$(SPARED_TOP) PARTITION_VIEWS=$(SPARED_VIEWS) MACRO_LEFS=$(SPARED_VIEWS)/kvs_bank.lef
 SPARED_TOP_FINAL_INPUTS := $(SPARED_TOP)/final.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_COMMON) \
   $(foreach corner,$(CORNERS),$(SPARED_VIEWS)/kvs_bank_$(corner).lib) \
@@ -199,7 +204,7 @@ $(SPARED_TOP)/reports/final.summary: $(SPARED_TOP)/stamps/final.hash
 	@for run in $(TOP_FINAL_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
 	  sdc=$$([ $$mode = func ] && echo $(TOP_SDC) || echo $(TOP_SHIFT_SDC)); \
-	  echo "final: E7 with the spared kvs_bank in $$mode mode at $$corner"; \
+	  echo "final: kvs with the spared kvs_bank in $$mode mode at $$corner"; \
 	  env $(SPARED_TOP_ENV) CORNER=$$corner MODE=$$mode SDC_FILE=$$sdc MACRO_LIBS=$(SPARED_VIEWS)/kvs_bank_$$corner.lib \
 	    $(PNR) flow/kvs/final.tcl > $(SPARED_TOP_LOGS)/final_$${corner}_$$mode.log 2>&1 \
 	    || { tail -40 $(SPARED_TOP_LOGS)/final_$${corner}_$$mode.log; echo "FAIL: see $(SPARED_TOP_LOGS)/final_$${corner}_$$mode.log"; exit 1; }; \

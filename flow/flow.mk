@@ -234,7 +234,6 @@ ci-place: check-place check-floorplan test-check-floorplan bank-equivalence
 # Top level
 
 TOP := build/kvs
-ECO := build/kvs_eco
 TOP_STAMPS := $(TOP)/stamps
 TOP_LOGS := $(TOP)/logs
 TOP_REPORTS := $(TOP)/reports
@@ -252,7 +251,7 @@ PARTITION_ALONE := $(PARTITION_VIEWS)/alone
 PARTITION_PORT_SLACK := $(PARTITION_ALONE)/pins_kvs_bank_func_SS.tsv
 PARTITION_BUDGET_LIB := $(PARTITION_VIEWS)/kvs_bank_SS_budget.lib
 TOP_ENV = $(FLOW_ENV) MACRO_LEFS="$(PARTITION_LEF)" MACRO_LIBS="$(PARTITION_BUDGET_LIB)" BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC)
-TOP_COMMON := $(PNR_HOOKS) flow/common/platform.tcl flow/common/parasitics.tcl flow/kvs/settings.tcl
+TOP_COMMON := $(PNR_HOOKS) flow/common/platform.tcl flow/common/parasitics.tcl flow/kvs/settings.tcl flow/kvs_eco/settings.tcl
 
 # The slow view comes with the abstract
 $(PARTITION_SLOW_LIB): $(PARTITION_LEF)
@@ -316,8 +315,8 @@ top-floorplan: $(TOP)/floorplan.odb
 
 # Placement of the spine, scan stitching, repair and timing across the spine
 TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_BUDGET_LIB) \
-  flow/common/reports.tcl flow/common/layout_checks.tcl flow/kvs/scan_stitch.tcl flow/kvs/spine_paths.tcl \
-  flow/kvs/centre_registers.tcl flow/kvs/place.tcl
+  flow/common/reports.tcl flow/common/layout_checks.tcl flow/common/spares.tcl flow/kvs/scan_stitch.tcl \
+  flow/kvs/spine_paths.tcl flow/kvs/centre_registers.tcl flow/kvs/place.tcl
 $(TOP_STAMPS)/place.hash: $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_PLACE_INPUTS),$(TOP_ENV))
 
@@ -349,7 +348,7 @@ top-routed-picture: $(TOP)/final.odb
 PARTITION_CORNER_LIBS := $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/kvs_bank_$(corner).lib)
 TOP_LATE_ENV = $(TOP_ENV) THREADS=8 PARTITION_VIEWS=$(PARTITION_VIEWS) PARTITION_BUDGET_LIB=$(PARTITION_BUDGET_LIB) \
   SHIFT_SDC_FILE=$(TOP_SHIFT_SDC)
-TOP_LATE_COMMON := $(PNR_HOOKS) flow/kvs/settings.tcl flow/kvs/corners.tcl flow/common/parasitics.tcl \
+TOP_LATE_COMMON := $(PNR_HOOKS) flow/kvs/settings.tcl flow/kvs_eco/settings.tcl flow/kvs/corners.tcl flow/common/parasitics.tcl \
   flow/common/reports.tcl flow/common/layout_checks.tcl $(PARTITION_LEF) $(PARTITION_CORNER_LIBS) $(PARTITION_BUDGET_LIB) \
   $(PARTITION_HOLD_LIBS)
 TOP_CTS_INPUTS := $(TOP)/place.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LATE_COMMON) flow/kvs/clock_report.tcl \
@@ -426,10 +425,10 @@ top-layout: $(TOP)/final.gds $(TOP_REPORTS)/final.summary
 .PHONY: top-cts top-route top-final top-gds top-layout
 
 # Abstract and timing models of the top, one corner a session
-# Each corner times the partition by its own view and reads the wires that the final timing extracted. Release
-# 1.4 hands over the spared partition and revision 3 made in metal only on E7 with it (flow/rev3.mk).
+# Each corner times the partition by its own view and reads the wires that the final timing extracted. The
+# hand-off is the spared partition and the top merged and timed with it (flow/bank_eco.mk).
 HANDOFF_BANK := build/kvs_bank_spares
-HANDOFF_TOP := build/kvs_rev3
+HANDOFF_TOP := build/kvs_spared
 HANDOFF_VIEWS := $(HANDOFF_BANK)/views
 TOP_VIEWS := $(HANDOFF_TOP)/views
 TOP_VIEWS_ENV = $(TOP_ENV) PARTITION_VIEWS=$(HANDOFF_VIEWS) MACRO_LEFS=$(HANDOFF_VIEWS)/kvs_bank.lef BUILD_DIR=$(HANDOFF_TOP)

@@ -32,7 +32,7 @@ GBANK_SHIFT_SDC := constraints/kvs_bank.shift.sdc
 GBANK_ENV = $(GRADE_FLOW_ENV) BUILD_DIR=$(GBANK) SDC_FILE=$(GBANK_SDC) GRADE_LEVEL=kvs_bank_1150
 GBANK_LATE_ENV = $(GBANK_ENV) THREADS=8
 GBANK_SETTINGS := flow/kvs_bank/settings.tcl flow/kvs_bank_spares/settings.tcl flow/kvs_bank_1150/settings.tcl \
-  flow/common/grade.tcl
+  flow/common/grade.tcl flow/common/spares.tcl
 GBANK_COMMON := $(PNR_HOOKS) flow/common/platform.tcl flow/common/parasitics.tcl $(GBANK_SETTINGS)
 GBANK_LATE_COMMON := $(PNR_HOOKS) flow/kvs_bank/corners.tcl flow/common/parasitics.tcl flow/common/reports.tcl \
   flow/common/layout_checks.tcl $(GBANK_SETTINGS)
@@ -192,16 +192,16 @@ grade-bank-views: $(GBANK)/views/kvs_bank.lef
 grade-bank-layout: $(GBANK)/final.gds $(GBANK)/views/kvs_bank.lef $(GBANK_REPORTS)/final.summary
 
 # ----------------------------------------------------------------------------
-# Top level, revision 3 of the register map
+# Top level
 
 GTOP := build/kvs_1150
 GTOP_STAMPS := $(GTOP)/stamps
 GTOP_REPORTS := $(GTOP)/reports
-GTOP_RTL := $(REV3_RTL)
+GTOP_RTL := $(TOP_RTL)
 GTOP_SDC := constraints/kvs_1150.func.sdc
 GTOP_SHIFT_SDC := constraints/kvs.shift.sdc
 GTOP_SETTINGS := flow/kvs/settings.tcl flow/kvs_eco/settings.tcl flow/kvs_1150/settings.tcl flow/common/grade.tcl \
-  flow/kvs_1150/trunk.tcl
+  flow/common/spares.tcl flow/kvs_1150/trunk.tcl
 
 # Views of the grade's partition
 GVIEWS := $(GBANK)/views
@@ -284,7 +284,7 @@ grade-top-place: $(GTOP)/place.odb
 
 # Clock trunk and trees, repair at both corners, then hold in the shift mode
 GTOP_CTS_INPUTS := $(GTOP)/place.odb $(GTOP_SDC) $(GTOP_SHIFT_SDC) $(GTOP_LATE_COMMON) flow/kvs/clock_report.tcl \
-  flow/kvs_1150/scan_enable_report.tcl flow/kvs/column_balance.tcl flow/kvs_1150/cts.tcl flow/kvs/cts_shift.tcl
+  flow/kvs/scan_enable_report.tcl flow/kvs/column_balance.tcl flow/kvs_1150/cts.tcl flow/kvs/cts_shift.tcl
 $(GTOP_STAMPS)/cts.hash: $(GTOP_CTS_INPUTS) FORCE
 	$(call content_stamp,$(GTOP_CTS_INPUTS),$(GTOP_LATE_ENV))
 

@@ -485,6 +485,8 @@ module kvs
   // Collect error events
   assign error_event[WRITE_ERROR_WIDTH-1:0] = write_error;
   assign error_event[ERROR_READ_OVERRUN]    = read_overrun;
+  assign error_event[ERROR_BEAT]            = rdat_error;
+  assign error_event[ERROR_RELEASE_DONE]    = release_valid;
 
   // Core register access and release
   kvs_apb_bridge u_apb_bridge (

@@ -211,7 +211,14 @@ module kvs_apb_bridge
   end
 
   // Clear error bits, new events win
-  assign error_clear = (execute && held_command == COMMAND_CLEAR) ? held_data : '0;
+  // An accepted release clears the done bit of the release before it. No release takes effect at that edge,
+  // because a release is accepted only while none is pending.
+  always_comb begin
+    error_clear = (execute && held_command == COMMAND_CLEAR) ? held_data : '0;
+    if (execute && held_command == COMMAND_RELEASE && !release_pending) begin
+      error_clear[ERROR_RELEASE_DONE] = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

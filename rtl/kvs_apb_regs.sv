@@ -36,7 +36,7 @@ module kvs_apb_regs
   input  logic [31:0]              access_rdata,
   input  logic                     access_error
 );
-  localparam logic [31:0] ID_VALUE = 32'h4B56_5301;
+  localparam logic [31:0] ID_VALUE = 32'h4B56_5303;
 
   logic [ERROR_WIDTH-1:0]   error_copy;
   logic [ERROR_WIDTH-1:0]   irq_enable;

@@ -39,7 +39,9 @@ package kvs_pkg;
   localparam int ERROR_FILL_PAGE = 2;
   localparam int ERROR_NO_PAGE = 3;
   localparam int ERROR_READ_OVERRUN = 4;
-  localparam int ERROR_WIDTH = 5;
+  localparam int ERROR_BEAT = 5;
+  localparam int ERROR_RELEASE_DONE = 6;
+  localparam int ERROR_WIDTH = 7;
   localparam int WRITE_ERROR_WIDTH = 4;
 
   // Append/fill operation

@@ -1,11 +1,11 @@
-# kvs: the scratchpad top with its spine and eight partitions
+# kvs: the scratchpad top with its spine and eight spared partitions
 include = ["signoff/kvs.limits.toml", "signoff/kvs_bumps.toml"]
 design = "designs/kvs.json"
 
 [files]
 synth = "build/kvs/synth.v"
 def = "build/kvs/final.def"
-gds = "build/kvs/final.gds"
+gds = "build/kvs_spared/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +21,9 @@ model = ["model/fakeram_256x128.v"]
 
 [[macro]]
 name = "kvs_bank"
-lef = "build/kvs_bank/views/kvs_bank.lef"
-gds = "build/kvs_bank/final.gds"
-lib = { slow = "build/kvs_bank/views/kvs_bank_SS.lib", typical = "build/kvs_bank/views/kvs_bank_TT.lib", fast = "build/kvs_bank/views/kvs_bank_FF.lib" }
+lef = "build/kvs_bank_spares/views/kvs_bank.lef"
+gds = "build/kvs_bank_spares/final.gds"
+lib = { slow = "build/kvs_bank_spares/views/kvs_bank_SS.lib", typical = "build/kvs_bank_spares/views/kvs_bank_TT.lib", fast = "build/kvs_bank_spares/views/kvs_bank_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -137,5 +137,5 @@ reason = "the response is held while the acknowledge is up, and the APB side tak
 # APB inputs that no register field reads
 [[allow]]
 what = "unread_input"
-names = ["penable", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "an access opens at the first cycle of psel, so penable is not decoded, and no register has a field above bit 4 of pwdata"
+names = ["penable", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "an access opens at the first cycle of psel, so penable is not decoded, and no register has a field above bit 6 of pwdata"

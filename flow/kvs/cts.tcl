@@ -133,6 +133,7 @@ puts "cts: clk trunk of [llength $trunk] buffers at a step of $clock_trunk_step 
 # balanced, so the gate is reached early by that much.
 set gated_nets {}
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[string match spare_* [get_full_name $gate]]} continue
   lappend gated_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]]
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets

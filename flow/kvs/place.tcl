@@ -16,6 +16,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Keep the port buffers through every repair
 pnr_keep_port_buffers
 
+# Place the spare clusters first
+# Their flops have no clock, so the chains of clk and pclk leave them out.
+source $::env(FLOW_DIR)/common/spares.tcl
+set spares [place_spare_clusters $spare_centres $spare_flops $spare_gates $spare_tie_cell $spare_window {}]
+
 # Place the spine cells globally for timing
 global_placement -timing_driven {*}[pnr_global_place_options] -density $place_density -random_seed $place_seed
 

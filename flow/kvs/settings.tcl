@@ -77,3 +77,16 @@ set route_end_iteration 64
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Spare clusters, with the contents of E7's and its centres on the band's mid-line
+source $::env(FLOW_DIR)/kvs_eco/settings.tcl
+set spare_centres {
+  0 42.120 127.170
+  1 115.992 127.170
+  2 189.864 127.170
+  3 263.736 127.170
+  4 337.608 127.170
+  5 411.480 127.170
+  6 485.352 127.170
+  7 559.224 127.170
+}

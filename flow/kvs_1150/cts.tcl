@@ -193,7 +193,7 @@ report_clock_skew -hold -digits 1 >> $report_dir/cts.clock.rpt
 report_clock_latency -digits 1 >> $report_dir/cts.clock.rpt
 
 # Report the scan enable tree
-source $::env(FLOW_DIR)/kvs_1150/scan_enable_report.tcl
+source $::env(FLOW_DIR)/kvs/scan_enable_report.tcl
 scan_enable_report $report_dir/cts.scan_enable.rpt
 
 # Check the macros, the supplies and the placement

@@ -1,20 +1,7 @@
 # Top level settings, 1.15 GHz grade
 
-# Floorplan, pins, grid, tree and routing of the 1.06 GHz grade
+# Floorplan, pins, grid, tree, routing and spare clusters of the 1.06 GHz grade
 source $::env(FLOW_DIR)/kvs/settings.tcl
-
-# Spare clusters, with the contents of E7's and its centres on the band's mid-line
-source $::env(FLOW_DIR)/kvs_eco/settings.tcl
-set spare_centres {
-  0 42.120 127.170
-  1 115.992 127.170
-  2 189.864 127.170
-  3 263.736 127.170
-  4 337.608 127.170
-  5 411.480 127.170
-  6 485.352 127.170
-  7 559.224 127.170
-}
 
 # Threshold voltages
 # Repairs take LVT and RVT first. SLVT is freed only for the paths that still miss, and barred again once it
