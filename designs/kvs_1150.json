@@ -57,12 +57,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,startup_credits",
       "+test=page_cross",
       "+test=ordering",
       "+test=errors",
       "+test=release,release_done",
-      "+test=apb",
+      "+test=apb_power_up,apb,apb_reset_held",
       "+test=resets,release_done_resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
       "+test=findings",

@@ -268,7 +268,9 @@ four requests are queued is dropped, even when an entry frees at that same edge.
 edge after the dropped request, and no beat and no credit follow it.
 
 The block frees a request's queue entry when it looks up the request's last row, and ``rreq_credit`` is high
-for the one cycle after that. Credits return in request order. You sample a request's credit at least 5 edges
+for the one cycle after that. Every credit gives a pulse of its own. A request's credit that falls due in one of
+the four cycles of the initial credits is returned in the first cycle after them that carries no other credit.
+Credits return in request order. Outside the initial credits, you sample a request's credit at least 5 edges
 before you sample its last beat, and exactly 5 when nothing holds that row back.
 
 Beats
@@ -506,8 +508,9 @@ every access to the other three go through a clock bridge.
 Access timing
 -------------
 
-The block decodes an access in the first cycle of ``psel``. The table gives the wait states, which are the
-cycles of the access phase with ``pready`` low, once both clock domains have left reset.
+The block decodes an access in the first cycle of ``psel``, and reads ``penable`` only during an APB reset. The
+table gives the wait states, which are the cycles of the access phase with ``pready`` low, once both clock domains
+have left reset.
 
 .. list-table::
    :header-rows: 1
@@ -593,11 +596,12 @@ one interrupt service routine reads and clears both kinds.
 - A core reset clears it. An APB reset alone clears ``IRQ_ENABLE`` and the ``pclk`` copy, but not the bit in the
   core, and the copy shows it again within 3 ``pclk`` cycles after the APB reset.
 
-Once software reads the bit as 1, a read of ``STATUS`` shows ``RELEASE_BUSY`` at 0, and the released sequence
-is empty for every request accepted from then on. A bit that is still set from an earlier release when software
-writes ``RELEASE`` again is cleared by that write if the core accepts it, and set again when the new release
-takes effect. Software that has written ``RELEASE`` and then reads ``RELEASE_DONE`` as 1 therefore knows that its
-own release has taken effect, provided that the write ended with ``pslverr`` = 0.
+Once software reads the bit as 1, a read of ``STATUS`` shows ``RELEASE_BUSY`` at 0, and the released sequence is
+empty for every request accepted from then on. A bit that is still set from an earlier release when software writes
+``RELEASE`` again is cleared by that write if the core accepts it, and set again when the new release takes effect.
+Software that has written ``RELEASE`` and then reads ``RELEASE_DONE`` as 1 therefore knows that its own release has
+taken effect, provided that the write ended with ``pslverr`` = 0 and was not kept on the bus across an APB reset
+(see `APB reset`_).
 
 The clearing edge of a write to ``ERROR`` or ``RELEASE`` is not visible at the ports. A testbench must accept
 ``RELEASE_DONE`` as set after a clearing write of ``ERROR`` whenever the release could have taken effect between
@@ -715,7 +719,8 @@ may go either way, the table says that the order is free.
      - Answered from the ``pclk`` copy, which falls to 0 within 3 ``pclk`` cycles.
    * - Core register access cut by ``presetn``
      - The command may or may not take effect, and the order is free. It is never repeated. Read ``STATUS`` after
-       the reset.
+       the reset. An access kept on the bus across the reset ends after it with ``pslverr`` = 0 and ``prdata`` =
+       0 (see `APB reset`_).
    * - Core reset in the middle of a transfer
      - The beats that follow the reset form a new transfer with a broken beat order, which is dropped with
        ``BEAT_ORDER`` up to its ``wr_last``.
@@ -763,6 +768,14 @@ the core side idle, so a late answer is never taken for a new access. An access 
 is in reset is held with ``pready`` = 0 until the domain leaves reset, and then completes normally. The core
 state is kept.
 
+An access that the block opened before the reset, and that you keep in its access phase (``psel`` and
+``penable`` high) until the ``pclk`` domain leaves reset, is not executed again. The block ends it without effect,
+whatever its address, with ``pslverr`` = 0 and ``prdata`` = 0, at the 4th ``pclk`` edge after ``presetn`` rises, or
+at the 5th when ``presetn`` rises too close to an edge for the synchronizer to take it at once. An access set up
+in the reset and read with no wait states ends at the same edge. A command that the held access carried to the
+core may or may not have taken effect before the reset. An access whose ``psel`` falls during the reset is
+forgotten, and the next cycle with ``psel`` high opens a new access.
+
 Reset lengths
 -------------
 
@@ -799,7 +812,8 @@ After a core reset the block drives four ``rreq_credit`` pulses on four consecut
 the 16th ``clk`` cycle after the synchronized reset is released. Counted from ``rst_n``, you sample it at the
 18th ``clk`` edge after ``rst_n`` rises, or at the 19th when ``rst_n`` rises too close to an edge for the
 synchronizer to take it at once. The requester must leave its reset before then, which holds because it shares
-``rst_n``. The delay keeps the credits from arriving while the requester is still in reset.
+``rst_n``. The delay keeps the credits from arriving while the requester is still in reset. A request's credit
+that falls due in one of these four cycles comes after them (see `Requests and credits`_).
 
 
 Test ports

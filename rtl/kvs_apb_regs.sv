@@ -9,10 +9,7 @@ module kvs_apb_regs
   // APB slave
   input  logic [11:0]              paddr,
   input  logic                     psel,
-  // Every access opens at the first cycle of psel, so penable is not decoded
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     penable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                     pwrite,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]              pwdata,
@@ -45,6 +42,9 @@ module kvs_apb_regs
   logic                     error_reg;
   logic                     start;
   logic                     busy;
+  logic                     open_before_reset;
+  logic                     held_access;
+  logic                     new_access;
   logic [1:0]               clear_wait;
   logic                     clear_error;
   logic                     is_id;
@@ -127,6 +127,24 @@ module kvs_apb_regs
     end
   end
 
+  // Remember an access opened before an APB reset
+  // This flop has no reset value, because it must outlive the reset. In reset it falls at a setup phase or when
+  // psel falls, so it stays set only for an access that the master keeps in its access phase across the reset,
+  // which is then ended without effect and never executed twice. After power-up the first setup phase or idle
+  // cycle in the reset clears it.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      open_before_reset <= open_before_reset && psel && penable;
+    end else if (ready_reg) begin
+      open_before_reset <= 1'b0;
+    end else if (start) begin
+      open_before_reset <= 1'b1;
+    end
+  end
+
+  assign held_access = start && open_before_reset;
+  assign new_access  = start && !open_before_reset;
+
   // Hold a cleared ERROR bit until the copy has followed it
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -150,7 +168,9 @@ module kvs_apb_regs
       ready_reg <= 1'b0;
       rdata_reg <= '0;
       error_reg <= 1'b0;
-    end else if (start && !core_access) begin
+    end else if (held_access) begin
+      ready_reg <= 1'b1;
+    end else if (new_access && !core_access) begin
       ready_reg <= 1'b1;
       rdata_reg <= local_read ? local_rdata : '0;
       error_reg <= !(local_read || local_write);
@@ -168,7 +188,7 @@ module kvs_apb_regs
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       irq_enable <= '0;
-    end else if (start && local_write) begin
+    end else if (new_access && local_write) begin
       irq_enable <= pwdata[ERROR_WIDTH-1:0];
     end
   end
@@ -178,7 +198,7 @@ module kvs_apb_regs
     if (!rst_n) begin
       access_start <= 1'b0;
     end else begin
-      access_start <= start && core_access;
+      access_start <= new_access && core_access;
     end
   end
 

@@ -97,6 +97,8 @@ module kvs_read_seq
 
   // Credits and release mask
   logic [STARTUP_WIDTH-1:0]                      startup_count;
+  logic                                          startup_credit;
+  logic                                          credit_owed;
   logic [SEQ_COUNT-1:0]                          busy_before;
 
   // Take the ordering snapshot
@@ -300,11 +302,19 @@ module kvs_read_seq
   end
 
   // Return a credit per finished request and four after reset
+  // A request's credit that falls due in a cycle of the initial credits waits in credit_owed for the next cycle
+  // without one, so that every credit gives a pulse of its own. A request has at least four rows, so at most one
+  // falls due in the four cycles, and one flop holds it.
+  assign startup_credit = startup_count >= STARTUP_WIDTH'(FIRST_CREDIT_CYCLE)
+                          && startup_count <= STARTUP_WIDTH'(LAST_CREDIT_CYCLE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rreq_credit <= 1'b0;
+      credit_owed <= 1'b0;
     end else begin
-      rreq_credit <= pop || (startup_count >= STARTUP_WIDTH'(FIRST_CREDIT_CYCLE) && startup_count <= STARTUP_WIDTH'(LAST_CREDIT_CYCLE));
+      rreq_credit <= pop || startup_credit || credit_owed;
+      credit_owed <= (pop && startup_credit) || (credit_owed && (pop || startup_credit));
     end
   end
 
@@ -338,6 +348,9 @@ module kvs_read_seq
       end
     end
   end
+
+  // Never more than one credit waits
+  single_owed_credit: assert property (@(posedge clk) disable iff (!rst_n) !(credit_owed && pop && startup_credit));
 
   // Rows below the limit lie in mapped pages, so the lookup does not wait for the mapped bit
   issued_row_mapped: assert property (@(posedge clk) disable iff (!rst_n) (issue && !lookup_error) |-> read_mapped);

@@ -134,8 +134,8 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
 reason = "the response is held while the acknowledge is up, and the APB side takes it only after the synchronized acknowledge"
 
-# APB inputs that no register field reads
+# APB data bits that no register field reads
 [[allow]]
 what = "unread_input"
-names = ["penable", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "an access opens at the first cycle of psel, so penable is not decoded, and no register has a field above bit 6 of pwdata"
+names = ["pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a field above bit 6 of pwdata"
