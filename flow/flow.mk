@@ -367,7 +367,7 @@ top-cts: $(TOP)/cts.odb
 
 # Global routing up to M7, detailed routing, repair on the extracted wires and fill
 TOP_ROUTE_INPUTS := $(TOP)/cts.odb $(TOP_SDC) $(TOP_LATE_COMMON) flow/kvs/clock_report.tcl flow/kvs/column_balance.tcl \
-  flow/kvs/route.tcl
+  flow/common/port_trees.tcl flow/kvs/route.tcl
 $(TOP_STAMPS)/route.hash: $(TOP_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_LATE_ENV))
 

@@ -32,7 +32,7 @@ GBANK_SHIFT_SDC := constraints/kvs_bank.shift.sdc
 GBANK_ENV = $(GRADE_FLOW_ENV) BUILD_DIR=$(GBANK) SDC_FILE=$(GBANK_SDC) GRADE_LEVEL=kvs_bank_1150
 GBANK_LATE_ENV = $(GBANK_ENV) THREADS=8
 GBANK_SETTINGS := flow/kvs_bank/settings.tcl flow/kvs_bank_spares/settings.tcl flow/kvs_bank_1150/settings.tcl \
-  flow/common/grade.tcl flow/common/spares.tcl
+  flow/common/grade.tcl flow/common/spares.tcl flow/common/port_trees.tcl
 GBANK_COMMON := $(PNR_HOOKS) flow/common/platform.tcl flow/common/parasitics.tcl $(GBANK_SETTINGS)
 GBANK_LATE_COMMON := $(PNR_HOOKS) flow/kvs_bank/corners.tcl flow/common/parasitics.tcl flow/common/reports.tcl \
   flow/common/layout_checks.tcl $(GBANK_SETTINGS)
@@ -201,7 +201,7 @@ GTOP_RTL := $(TOP_RTL)
 GTOP_SDC := constraints/kvs_1150.func.sdc
 GTOP_SHIFT_SDC := constraints/kvs.shift.sdc
 GTOP_SETTINGS := flow/kvs/settings.tcl flow/kvs_eco/settings.tcl flow/kvs_1150/settings.tcl flow/common/grade.tcl \
-  flow/common/spares.tcl flow/kvs_1150/trunk.tcl
+  flow/common/spares.tcl flow/common/port_trees.tcl flow/kvs_1150/trunk.tcl
 
 # Views of the grade's partition
 GVIEWS := $(GBANK)/views

@@ -1,6 +1,7 @@
 # Steps of the 1.15 GHz grade
 
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/common/port_trees.tcl
 
 # Set the via resistances of the sign-off extraction
 # The technology LEF gives the cuts no resistance, so an extraction without these reads every via as a short.
@@ -58,39 +59,6 @@ proc router_violations {file} {
   return $violations
 }
 
-# Return the buffers of a port's tree, through buffers and inverters
-proc port_tree_buffers {port} {
-  set block [ord::get_db_block]
-  set nets [list [[$block findBTerm $port] getNet]]
-  set found {}
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        lappend found $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# Hold the buffers and inverters of a constant port's tree against resizing
-# The port is held constant in every mode, so the repairs see its nets as untimed and may shrink its buffers. A
-# routed repair cut one scan enable driver of 100 flops in the top from BUFx12f to BUFx2 (run G8), which left
-# 528 ps of slew.
-proc keep_port_tree {port} {
-  set buffers [port_tree_buffers $port]
-  foreach inst $buffers { $inst setDoNotTouch 1 }
-  puts "$port: [llength $buffers] buffers of its tree held"
-}
-
 # Take out the first hold buffer on each path under the given setup slack at the slow corner
 # A buffer goes only where the worst hold slack through it, over both corners, is above the threshold, which
 # leaves room for the buffer's own delay above the hold margin. Hold buffers from the tree and global-route
@@ -113,39 +81,6 @@ proc trim_hold_buffers {slack threshold} {
   }
   if {[llength $removed]} { remove_buffers {*}[lmap name $removed { get_cells $name }] }
   return $removed
-}
-
-# Size up the drivers of a constant port's tree until its nets meet a slew, in ps, at the slow corner
-# The port's case analysis is lifted while the slews are measured, since a constant net has no transition. The
-# given command estimates the wires before each round, or is empty on extracted wires.
-proc size_port_tree_drivers {port target estimate} {
-  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
-  unset_case_analysis [get_ports $port]
-  set resized 0
-  for {set round 0} {$round < 4} {incr round} {
-    {*}$estimate
-    set changed 0
-    foreach inst [port_tree_buffers $port] {
-      set worst 0.0
-      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-      if {$worst <= $target} continue
-      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} continue
-      set next [lsearch -exact $sizes $size]
-      if {$next < 0 || $next == [llength $sizes] - 1} continue
-      $inst setDoNotTouch 0
-      replace_cell [get_cells [$inst getName]] [lindex $sizes $next+1]_ASAP7_75t_$flavour
-      $inst setDoNotTouch 1
-      incr changed
-    }
-    incr resized $changed
-    if {!$changed} break
-  }
-  set_case_analysis 0 [get_ports $port]
-  puts "$port: $resized drivers sized up for $target ps of slew at SS"
 }
 
 # Swap the scan flops that start a path under the given setup slack at the slow corner, from one flavour to another

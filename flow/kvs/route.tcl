@@ -78,6 +78,13 @@ balance_columns route clk_route $column_x $taps $spine_roots [lmap x $column_x {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Split the scan enable nets that the global routes leave over the slew target, and hold the tree
+# The scan enable is constant in both modes, so no repair times its nets, and its tree is built on the placement
+# estimate. The routed repair may also shrink its buffers as untimed.
+source $::env(FLOW_DIR)/common/port_trees.tcl
+split_port_tree_nets scan_en $test_port_slew_target $test_port_split_buffer
+keep_port_tree scan_en
 estimate_parasitics -global_routing
 
 # Report timing on the global routes

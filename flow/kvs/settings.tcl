@@ -78,6 +78,12 @@ set route_end_iteration 64
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# Test ports
+# Nets of the scan enable tree are split until each is under this slew at SS on the global routes, in ps, which
+# leaves room under the library's 320 ps for the detailed routes.
+set test_port_slew_target 220
+set test_port_split_buffer BUFx8_ASAP7_75t_R
+
 # Spare clusters, with the contents of E7's and its centres on the band's mid-line
 source $::env(FLOW_DIR)/kvs_eco/settings.tcl
 set spare_centres {

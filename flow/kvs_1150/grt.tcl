@@ -92,6 +92,7 @@ foreach corner [dict keys $timing_corners] {
   puts [format "grt: before repair, %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
+split_port_tree_nets scan_en $test_port_slew_target $test_port_split_buffer
 keep_port_tree scan_en
 repair_setup_graded grt $setup_margin $slvt_pattern $slvt_stop_share
 repair_timing -hold -hold_margin $hold_margin
@@ -99,7 +100,8 @@ repair_timing -hold -hold_margin $hold_margin
 # Size up the scan enable's drivers whose nets are slow on the global routes
 # The enable is constant in both modes, so the timing repairs leave its nets alone, and its tree, built on the
 # placement's estimate, reached 375 ps at SS once routed (G9). repair_design also buffers the clock nets here and
-# cost over 600 ps of setup (G11, G12), so only the tree's own drivers are sized up.
+# cost over 600 ps of setup (G11, G12), so the tree's nets are split above, where the wire is the cause (478 ps
+# in G24 with sizing alone), and only the tree's own drivers are sized up here.
 size_port_tree_drivers scan_en $test_port_slew_target {estimate_parasitics -global_routing}
 
 global_route -start_incremental
