@@ -76,6 +76,15 @@ proc split_port_tree_nets {port target buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   unset_case_analysis [get_ports $port]
+
+  # Free the held buffers of the tree, since a buffer cannot go in behind a held driver
+  set held {}
+  foreach inst [port_tree_buffers $port] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
   set split 0
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -global_routing
@@ -138,6 +147,7 @@ proc split_port_tree_nets {port target buffer_cell} {
     detailed_placement
     global_route -end_incremental
   }
+  foreach inst $held { $inst setDoNotTouch 1 }
   set_case_analysis 0 [get_ports $port]
   puts "$port: $split nets split for $target ps of slew at SS"
 }
