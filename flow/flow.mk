@@ -316,7 +316,7 @@ top-floorplan: $(TOP)/floorplan.odb
 # Placement of the spine, scan stitching, repair and timing across the spine
 TOP_PLACE_INPUTS := $(TOP)/floorplan.odb $(TOP_SDC) $(TOP_COMMON) $(PARTITION_LEF) $(PARTITION_BUDGET_LIB) \
   flow/common/reports.tcl flow/common/layout_checks.tcl flow/common/spares.tcl flow/kvs/scan_stitch.tcl \
-  flow/kvs/spine_paths.tcl flow/kvs/centre_registers.tcl flow/kvs/place.tcl
+  flow/kvs/spine_paths.tcl flow/kvs/centre_registers.tcl flow/kvs/pin_table.tcl flow/kvs/place.tcl
 $(TOP_STAMPS)/place.hash: $(TOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(TOP_PLACE_INPUTS),$(TOP_ENV))
 

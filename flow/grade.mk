@@ -273,7 +273,7 @@ grade-top-floorplan: $(GTOP)/floorplan.odb
 # Spare clusters, placement of the spine, scan stitching and repair
 GTOP_PLACE_INPUTS := $(GTOP)/floorplan.odb $(GTOP_SDC) $(GTOP_COMMON) $(GVIEWS_LEF) $(GVIEWS_BUDGET_LIB) \
   flow/common/reports.tcl flow/common/layout_checks.tcl flow/kvs/scan_stitch.tcl flow/kvs/spine_paths.tcl \
-  flow/kvs/centre_registers.tcl flow/kvs_1150/pins.tcl flow/kvs_1150/place.tcl
+  flow/kvs/centre_registers.tcl flow/kvs/pin_table.tcl flow/kvs_1150/place.tcl
 $(GTOP_STAMPS)/place.hash: $(GTOP_PLACE_INPUTS) FORCE
 	$(call content_stamp,$(GTOP_PLACE_INPUTS),$(GTOP_ENV))
 
@@ -367,15 +367,17 @@ grade-top-layout: $(GTOP)/final.gds $(GTOP_REPORTS)/final.summary
 # Both levels of the grade
 grade-layout: grade-bank-layout grade-top-layout
 
-# Table of the top's pins, from the floorplan of the 1.06 GHz grade
-# The grade keeps the released port placement. The table is committed, and this target writes it anew.
-grade-pin-table: $(TOP)/floorplan.odb
-	python3 scripts/pin_table.py --def $(TOP)/floorplan.def --out flow/kvs_1150/pins.tcl --run T27
+# Table of the top's released pins, from the floorplan of T27
+# Both grades keep the port placement of T27. The table is committed, and this target writes it anew from T27's
+# floorplan, which commit f012012 builds into build/kvs/floorplan.def: give that file as PIN_TABLE_DEF.
+pin-table:
+	@test -n "$(PIN_TABLE_DEF)" || { echo "FAIL: PIN_TABLE_DEF must name the floorplan DEF of T27"; exit 1; }
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --out flow/kvs/pin_table.tcl --run T27
 
-.PHONY: grade-pin-table
+.PHONY: pin-table
 
 # ----------------------------------------------------------------------------
-# Hand-off of the grade, beside that of release 1.4
+# Hand-off of the grade, beside that of the 1.06 GHz grade
 
 GHANDOFF := build/handoff_1150
 GHANDOFF_FLAT := build/handoff_flat_1150
@@ -467,7 +469,7 @@ grade-handoff: $(GBANK)/final.gds $(GVIEWS_LEF) $(GBANK_REPORTS)/final.summary $
 	  --corners $(CORNERS) --flat-runs $(HANDOFF_FLAT_RUNS) --run "$(HANDOFF_RUN)" \
 	  --sdc kvs_bank.func=$(GBANK_SDC) --sdc kvs.func=$(GTOP_SDC) --grade "1.15 GHz, clk 869 ps"
 
-# Release 1.4's hand-off, then the grade's beside it
+# The 1.06 GHz hand-off, then the grade's beside it
 handoff: grade-handoff
 
 # Picture of the grade's routed top, for the README

@@ -13,6 +13,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/common/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Take the released pins
+# The floorplan places the pins in the order of the netlist, which a new synthesis changes, and the chip keeps the
+# pins of T27, released since release 1.1, in every later top.
+source $::env(FLOW_DIR)/kvs/pin_table.tcl
+
 # Keep the port buffers through every repair
 pnr_keep_port_buffers
 

@@ -18,7 +18,7 @@ set_dont_use [get_lib_cells $slvt_pattern]
 
 # Take the pins of the 1.06 GHz grade
 # The placer of the floorplan stage follows the netlist, and the grade keeps the released port placement.
-source $::env(FLOW_DIR)/kvs_1150/pins.tcl
+source $::env(FLOW_DIR)/kvs/pin_table.tcl
 
 # Keep the port buffers through every repair
 pnr_keep_port_buffers
