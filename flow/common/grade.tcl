@@ -146,3 +146,49 @@ proc size_up_slow_drivers {} {
   }
   return $sized
 }
+
+# Split the signal nets whose loads are over their slew limit on the wire rather than at the driver
+# A long return wire of G25 left its BUFx24 driver at 19 ps and reached 639 ps at its far load, which no larger
+# driver mends. A buffer midway between the driver and the centre of the loads over the limit takes those loads,
+# so that each half of the wire has a quarter of its delay. Nets whose driver is itself slow are left to
+# size_up_slow_drivers, since a buffer beside the driver cost 100 ps of setup on the return paths (G27), and
+# clock nets to the tree.
+proc split_slow_nets {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set far_pins {}
+  set limits {}
+  foreach line [split $report \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend far_pins $net [get_full_name $pin]
+    dict set limits $net [lindex $line 1]
+  }
+  set split {}
+  dict for {net_name pins} $far_pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {[get_property $driver_pin slew_max] > [dict get $limits $net_name] / 2} continue
+    set driver_box [[$driver getInst] getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {(([$driver_box xMin] + [$driver_box xMax]) / 2.0 + $sum_x / [llength $pins]) / 2 / $dbu}]
+    set y [expr {(([$driver_box yMin] + [$driver_box yMax]) / 2.0 + $sum_y / [llength $pins]) / 2 / $dbu}]
+    set name slew_split_[llength $split]
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pins] -location [list $x $y] -buffer_name $name \
+      -net_name ${name}_net
+    lappend split $name
+  }
+  return $split
+}

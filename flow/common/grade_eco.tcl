@@ -87,13 +87,14 @@ if {[worst_slack -max -corner slow] < 0} {
   }
 }
 
-# Size up the drivers of the nets that the trim left over their slew limit
+# Split the long nets and size up the drivers of the nets that the trim left over their slew limit
 # Hold buffers that the trim takes out may have carried a long net, and the second repair left such nets at up to
 # 380 ps at SS (G19). repair_design here cost 300 ps of setup even with the clock nets held (G20), so only the
-# drivers of the pins over their limits are sized up, in place.
+# nets over their limits are split where their wire is the cause, and their drivers sized up in place.
 set slew_pins [limit_violations]
 if {$slew_pins} {
   global_route -start_incremental
+  set split [split_slow_nets $slew_split_buffer]
   set sized [size_up_slow_drivers]
   detailed_placement
   global_route -end_incremental
@@ -104,9 +105,9 @@ if {$slew_pins} {
   write_spef $build_dir/eco_slew.spef
   read_spef $build_dir/eco_slew.spef
   foreach corner [dict keys $timing_corners] {
-    puts [format "eco: %d pins over their limits, %d drivers sized up, %s setup WNS %.1f ps, hold WNS %.1f ps, %d pins left" \
-      $slew_pins [llength $sized] $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] \
-      [limit_violations]]
+    puts [format "eco: %d pins over their limits, %d nets split, %d drivers sized up, %s setup WNS %.1f ps, hold WNS %.1f ps, %d pins left" \
+      $slew_pins [llength $split] [llength $sized] $corner [worst_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [limit_violations]]
   }
 }
 puts [format "eco: SLVT %.1f%% of the standard cells" [expr {100 * [slvt_share $slvt_pattern]}]]

@@ -36,6 +36,9 @@ set routed_hold_margin 19
 set test_port_slew_target 220
 set routed_port_trees {test_mode}
 
+# Buffer that splits a long net over its slew limit on the routed wires
+set slew_split_buffer BUFx12f_ASAP7_75t_L
+
 # Hold buffers that a path under the setup margin may shed: those with this much hold slack, in ps, or more,
 # which is the routed hold margin and the delay of one buffer at FF
 set hold_trim_threshold [expr {$routed_hold_margin + 15}]
