@@ -4,19 +4,19 @@ kvs,bench_read_beats_per_1024,1024
 kvs,bench_read_latency_cycles,7
 kvs,bench_workload_window_end_ns,2263
 kvs,bench_workload_window_start_ns,1298
-kvs,cell_area_um2,3745.19
+kvs,cell_area_um2,4606.45
 kvs,core_area_um2,153108
 kvs,die_area_um2,153108
-kvs,excepted_endpoints,7736
+kvs,excepted_endpoints,7772
 kvs,exceptions,15
-kvs,hold_slack_ns,0.023378
+kvs,hold_slack_ns,0.027813
 kvs,max_delays_ns,10.943
 kvs,period_ns,0.943
-kvs,power_mw,270.88
-kvs,setup_slack_ns,0.024918
-kvs,synth_cells,17750
-kvs,timed_endpoints,20616
-kvs,wire_length_um,838203
+kvs,power_mw,271.832
+kvs,setup_slack_ns,0.022701
+kvs,synth_cells,17798
+kvs,timed_endpoints,20664
+kvs,wire_length_um,875213
 kvs_bank,cell_area_um2,1660.4
 kvs_bank,core_area_um2,13499.9
 kvs_bank,die_area_um2,13756.1
