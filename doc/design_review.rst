@@ -10,7 +10,10 @@ revision 2 of the register map, which release 1.2 makes by an ECO on the routed 
 and SP-2 from the review of the partition's spare cells, which release 1.3 adds by an ECO on the routed partition
 B9. Rows MO-1 to MO-4 come from the review of revision 3 of the register map, which release 1.4 makes in metal only
 on E7 with the spine's spare cells. Rows G-1 to G-4 come from the review of the 1.15 GHz speed grade, which release
-1.5 builds as a new implementation of both levels at 869 ps. No requirement was eased. In the last column a name
+1.5 builds as a new implementation of both levels at 869 ps. The ECO and metal-only configurations named in rows
+ECO-1 to ECO-8 and MO-1 to MO-4 run at commit f012012; release 1.5 lays the top out again from the RTL of revision
+3, and its bench runs ``release_done`` and ``release_done_resets`` still cover rows MO-1 to MO-4 at the ports. No
+requirement was eased. In the last column a name
 such as ``errors`` is a run of the top-level testbench (``+test=errors``), B1 and B2 are layout runs of the
 partition, and the two Murphi models are the message model and the pipeline model. *Sohar-KVS plan*, section
 Verification, lists what each testbench run drives.
@@ -305,7 +308,7 @@ Verification, lists what each testbench run drives.
      - The outside takes 65%, 72% and 79% of the period (564.85, 625.68 and 686.51 ps), and the partition keeps
        35%, 28% and 21%. The shares are revised once from the grade's first flat run, per port group, with the
        slack that drove the revision in the run record.
-     - Flat timing of the grade with every port group's spare time at least 0 (``make own-checks-1.5``)
+     - Flat timing of the grade with every port group's spare time at least 0 (``make own-checks-grade``)
    * - G-2
      - A return station across the band, the fallback for the return path, delays every read beat by one edge but
        neither ``rreq_credit`` nor the edge at which a release takes effect. The first beat comes at E8, a credit

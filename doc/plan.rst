@@ -1461,6 +1461,35 @@ release runs*), a clean checkout of the commit with an empty build folder.
 
 The layouts that S8 rebuilt are those of runs B9, T27, E7, P4 and M13, bit for bit.
 
+Revision 3 laid out again
+-------------------------
+
+Two faults at the ports of ``kvs`` had to be mended in the spine's RTL: an access that its master keeps on the
+bus across an APB reset was executed a second time, and a request's credit that fell due in a cycle of the
+initial credits was lost (*Sohar-KVS interface*, sections APB reset and Requests and credits). M13 is already
+two changes deep on T27, and its spine spares near the APB bridge are nearly used up, so both mends go into one
+new layout of the top, made from the RTL, rather than into a third change of M13.
+
+- Revision 3 of the register map is now the RTL in ``rtl/``, with its testbench and model in ``tb/`` and
+  ``model/``. Both mends are made there, so every configuration builds them.
+- The top is built by the top flow of release 1.1 against B9's views. The eight spare clusters of the spine
+  (E7's contents, 36 cells each) are placed on the band's mid-line before global placement, as the 1.15 GHz grade
+  places them. The spare flops stay unclocked and out of the chains, and the tree builder and the scan enable
+  report leave the spares out.
+- The top keeps T27's pins. The floorplan script places the pins in the order of the synthesized netlist, which a
+  new synthesis changes, so the placement stage puts every pin where T27 has it, from the pin table that the grade
+  already uses (``flow/kvs/pin_table.tcl``).
+- The routed top is merged with P4's GDS and timed with P4's views, as E7 was in release 1.3, and the
+  configuration ``kvs`` signs it off with P4. P4 stays the ECO on B9 of release 1.3, so ``kvs_bank`` and
+  ``kvs_bank_spares`` are signed off as before, and the hand-off is P4 with the new top.
+- The revision 2 ECO, the metal-only change of revision 3 and the spare sizing synthesis leave the build and CI.
+  Their scripts and patches stay in ``flow/eco.mk``, ``flow/rev3.mk``, ``flow/bank_sizing.mk``, ``flow/kvs_eco/``,
+  ``flow/kvs_rev3/`` and ``eco/``, and run at commit f012012, the last commit that builds releases 1.1 to 1.4.
+- ``make signoff`` signs off five configurations: ``kvs_bank``, ``kvs_bank_spares``, ``kvs``, ``kvs_bank_1150``
+  and ``kvs_1150``.
+
+The runs are recorded in *Top: laid out again with the port mends (T28 to T32)*.
+
 A 1.15 GHz speed grade
 ----------------------
 
@@ -1471,9 +1500,8 @@ pin sides and port placement are those of P4 and M13, which lets it take the sam
 microarchitecture, the pipeline and the read latency do not change.
 
 The grade is a new implementation of both levels from the revision 3 sources, not an ECO. The partition and the top
-are synthesized, placed, clocked and routed at 869 ps from their first run. The 1.06 GHz grade keeps its RTL,
-patches, constraints and flow scripts byte for byte, and releases 1.1 to 1.4 stay buildable and signed off at head.
-This section was written before the grade's first layout run and gives rules. The runs and their figures are
+are synthesized, placed, clocked and routed at 869 ps from their first run, from the same RTL as the 1.06 GHz
+grade, mends included. This section was written before the grade's first layout run and gives rules. The runs and their figures are
 recorded in *The 1.15 GHz grade: both levels at 869 ps*.
 
 Port budgets of the grade
@@ -1586,7 +1614,7 @@ The flow takes the time from these levers, in this order:
   and the flow stops using it at 24% to leave room for hold repair and later changes.
 - The return path. The partition's output register drives about 560 um of M6 to the east return register in one
   cycle (section Return path). In the flow's flat timing of M13 with P4, the read data of ``u_bank4`` reach that
-  register with +70.6 ps at SS (*Flat timing summary (runs P4 and M13)*), less than the 74 ps that the grade takes.
+  register with +70.6 ps at SS (release 1.4's flat timing summary of P4 and M13), less than the 74 ps that the grade takes.
   Its repeaters and the column OR gates go to LVT or SLVT and are resized, and the bus stays on M6.
 - The partition's address side. Its worst placed path at 943 ps runs from the write buffer's read pointer through 13
   stages to ``u_sram3``'s ``ce_in`` (run B2). The SRAM's clock-to-output of 240 ps and its setup do not change, and
@@ -1594,9 +1622,9 @@ The flow takes the time from these levers, in this order:
 - No return station. *Sohar-KVS interface* puts the first beat at E7 and returns a request's credit exactly 5 edges
   before its last beat when nothing holds the row back, and the testbench checks both. A station would change both,
   and the grade therefore cannot use the fallback of section Return path. An RTL change is made only where a timing
-  report shows a path that the levers above cannot close. It is a patch on the revision 3 copy that keeps every port
-  cycle for cycle (logic moved within its stage, or a select decoded one stage earlier), and the testbench must pass
-  on it unchanged.
+  report shows a path that the levers above cannot close. It is made in ``rtl/``, serves both grades, and keeps
+  every port cycle for cycle (logic moved within its stage, or a select decoded one stage earlier), and the
+  testbench must pass on it unchanged.
 
 Carried over from the 1.06 GHz work
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1623,14 +1651,14 @@ changing their layouts:
 Verification and sign-off of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench of release 1.4 (``tb/``, the reference model and the revision 2 and 3 bench patches) serves the grade
-unchanged, because the grade must behave at its ports exactly as release 1.4 does. Nothing in it is changed to make
+The testbench of the 1.06 GHz grade (``tb/`` and the reference model) serves the grade unchanged, because the grade
+must behave at its ports exactly as the 1.06 GHz grade does. Nothing in it is changed to make
 the grade pass. A run that the grade's netlist or layout fails stays in the bench and is listed in the pending list
 with its figure.
 
 Two sign-off configurations are added, ``kvs_bank_1150`` for the grade's partition and ``kvs_1150`` for its top
 with that partition. Each includes a limits file of its own name with ``clk`` at 869 ps and the other limits and
 goals of the 1.06 GHz grade. The top's carries the port delays above, and the partition's counts 4.35 mW per SRAM.
-The six configurations of releases 1.1 to 1.4 stay as they are, and ``make signoff`` signs off eight. The project's
-own scripts run on the grade's pair as on the releases before it (``make own-checks-1.5``), and flat timing fails
-where a port group's spare time is negative.
+``make signoff`` signs off both beside the three of the 1.06 GHz grade. The project's own scripts run on the
+grade's pair as on the 1.06 GHz pair (``make own-checks-grade``), and flat timing fails where a port group's spare
+time is negative.

@@ -5,14 +5,15 @@ Runs
 This table lists every layout run of both levels that decided something. Timing is at SS with 5% OCV and 28 ps
 setup uncertainty. Placed figures use ideal clocks and estimated parasitics, routed figures extracted parasitics.
 The records beside this file give the failing paths or report lines, the diagnosis and the fix of each group of
-runs. runs/signoff.csv holds the figures of the whole sign-off runs B9 and T27, written by their ``--record``
-option, which later runs and releases compare with (B8 and T17 until release 1.0), those of the ECO run E7
-(configuration ``kvs_eco``), and those of the partition ECO run P4 and of E7 with it (configurations
-``kvs_bank_spares`` and ``kvs_eco_spares``). flat_timing.rst is the flat timing summary per instance of the
-released layouts P4 and M13, and release.rst records the release runs S2 to S8. eco_register_map.rst records the
+runs. runs/signoff.csv holds the figures of the whole sign-off runs, written by their ``--record`` option, which
+later runs and releases compare with: B9 (``kvs_bank``), T31 with P4 (``kvs``, T27 until release 1.4), the ECO run E7
+(``kvs_eco``), the partition ECO run P4 and E7 with it (``kvs_bank_spares``, ``kvs_eco_spares``) and the grade's.
+flat_timing.rst is the flat timing summary per instance of the released layouts P4 and T31, and release.rst
+records the release runs S2 to S8. eco_register_map.rst records the
 ECO runs E1 to E7, bank_spares.rst the partition ECO runs P1 to P4, and metal_rev3.rst the metal-only runs M1 to
 M13 of revision 3, whose sign-off run M13 wrote the rows of ``kvs_rev3``. grade_1150.rst records the runs G1 to
-G22 of the 1.15 GHz grade, whose partition sign-off G9 wrote the rows of ``kvs_bank_1150``.
+G26 of the 1.15 GHz grade, whose partition sign-off G9 wrote the rows of ``kvs_bank_1150``, and top_relayout.rst
+the runs T28 to T32 of the top laid out again with the port mends.
 
 .. list-table::
    :header-rows: 1
@@ -678,6 +679,86 @@ G22 of the 1.15 GHz grade, whose partition sign-off G9 wrote the rows of ``kvs_b
      - -47.7
      - -6,324
      - +10.8 (FF)
+     - 0
+     - 0
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - T28
+     - kvs on B9: revision 3 folded into the RTL, no mends, no spine spares
+     - final timing
+     - +18.5
+     - 0
+     - +28.6 (FF)
+     - 0
+     - 0
+     - 601.344 x 254.610 um
+     - top_relayout.rst
+   * - T29
+     - kvs on B9: mends (first version of the APB flop), spine spares placed with the layout
+     - final timing
+     - +31.7
+     - 0
+     - +29.5 (FF)
+     - 0
+     - 0
+     - 601.344 x 254.610 um
+     - top_relayout.rst
+   * - T30
+     - kvs with P4: the mends as committed
+     - whole sign-off (FAIL: electrical, 36 scan enable pins at up to 408 ps; record)
+     - +21.5 (sign-off)
+     - 0
+     - +25.9 (FF, sign-off)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.610 um
+     - top_relayout.rst
+   * - T31
+     - kvs with P4: scan enable nets split on the global routes
+     - whole sign-off (PASS), own scripts (PASS); 891 of 922 pins away from T27's
+     - +24.1 (sign-off)
+     - 0
+     - +25.4 (FF, sign-off)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.610 um
+     - top_relayout.rst
+   * - T32
+     - kvs with P4: T27's pins from the released pin table
+     - whole sign-off (PASS, --record)
+     - +22.7 (sign-off)
+     - 0
+     - +27.8 (FF, sign-off)
+     - 0
+     - 0 beyond stock markers
+     - 601.344 x 254.610 um
+     - top_relayout.rst
+   * - G25
+     - kvs_1150 with G9: the mends, scan enable nets split on the global routes
+     - whole sign-off (FAIL: electrical, 79 pins over the slew limit at SS)
+     - +28.7 (flow)
+     - 0
+     - +14.2 (FF, flow)
+     - 0
+     - 0
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - G27
+     - kvs_1150: long nets split and slow drivers buffered on the routed wires
+     - final timing
+     - -80.1 (flow, routed stage)
+     - 
+     - +18.0 (FF)
+     - 0
+     - 0
+     - 601.344 x 254.61 um
+     - grade_1150.rst
+   * - G28
+     - kvs_1150: long nets split on the routed wires (the flow as committed)
+     - final timing; sign-off in the release run
+     - +28.6 (flow)
+     - 0
+     - +14.4 (FF, flow)
      - 0
      - 0
      - 601.344 x 254.61 um

@@ -1,11 +1,11 @@
 =====================================================
-The 1.15 GHz grade: both levels at 869 ps (G1 to G22)
+The 1.15 GHz grade: both levels at 869 ps (G1 to G28)
 =====================================================
 
 Release 1.5 builds both levels anew at 869 ps from the revision 3 sources (*Sohar-KVS plan*, section A 1.15 GHz
 speed grade). ``flow/grade.mk`` runs the partition into ``build/kvs_bank_1150`` and the top into
 ``build/kvs_1150``, with stages of their own: floorplan, placement with the spare clusters, tree, global route with
-its repair, detailed route, and a routed repair stage that ends with fill. Runs G1 to G22 are the attempts that
+its repair, detailed route, and a routed repair stage that ends with fill. Runs G1 to G28 are the attempts that
 decided the flow. Each went through make in the build folder, on 4 threads up to placement and 8 after it. Timing
 is at SS with 5% OCV and 28 ps of setup uncertainty, the flow's figures on its extraction with the sign-off's via
 resistances, unless a line says sign-off. A run numbers the level it changed. Where a partition run and a top run
@@ -64,7 +64,7 @@ Top
 ===
 
 G2. The released floorplan script placed the top's pins by the netlist's connections, and 891 of the 922 signal
-pins stood elsewhere than in T27. The grade keeps the released port placement, so ``flow/kvs_1150/pins.tcl``, a
+pins stood elsewhere than in T27. The grade keeps the released port placement, so ``flow/kvs/pin_table.tcl``, a
 table written by ``scripts/pin_table.py`` from T27's floorplan, places every pin where T27 has it before placement.
 
 G3. The trunk's M6 track was reserved by cutting 15% of M6's global-routing capacity in the trunk's row, from
@@ -163,8 +163,31 @@ wide, came out 1 nm east of T27's, so that the east pins reached 1 nm past the d
 G22. The pin table now gives each pin T27's own shape in database units. The top placed differently: on the global
 routes the spine registers of columns 0 and 1 were reached at 647 and 667 ps against 518 and 522 ps in the east,
 the balance delayed the east columns by six buffers each, hold read -41.7 ps at FF after repair, and the final
-timing -47.7 ps at SS after 490 hold buffers came out and 441 start flops went to LVT. G22 is the state of the flow
-as committed, and the grade's top is not signed off.
+timing -47.7 ps at SS after 490 hold buffers came out and 441 start flops went to LVT.
+
+G23 to G28 build the grade from the revision 3 RTL with the two port mends (*Top: laid out again with the port
+mends (T28 to T32)*), on a new machine with the same tools. The partition rebuilt with G9's figures (+17.3 ps and
++16.1 ps in the flow, SIGNOFF PASS with +18.3 ps and +15.6 ps). G23 (the first version of the APB flop) read setup
++23.0 ps and hold +21.5 ps in the flow, G24 (the mends as committed) +8.4 ps and +15.8 ps, so the top's result
+still moves by tens of ps with a change of two flops. In G24 the scan enable tree reached 478 ps at SS on 104
+pins, which driver sizing on the global routes could not mend, since the wire was the cause. From G25 the global
+route stage splits the tree's slow nets, as the 1.06 GHz top does.
+
+G25 read setup +28.7 ps and hold +14.2 ps in the flow. Its sign-off passed setup (42 of 42 slack items) and failed
+slew on the return path::
+
+    FAIL  electrical   7 of 13 items passed, 542 s
+            fail slew/func/SS: 79 pins over; worst remap31740/A1 0.5918 ns (at most 0.32), remap31740/A2 0.4907 ns
+            (at most 0.32)
+
+remap31740 is an OR gate of the return tree. Its A1 net is a long wire from a BUFx24 whose own output slew is
+19 ps, so no larger driver mends it, and the routed repair undid every round that fixed such pins because each
+cost setup. The other pins over the limit sit behind the largest gates of the OR trees. G26 splits, on the routed
+wires, each net whose driver is fast and whose far loads are over the limit, with a BUFx12f midway that takes the
+far loads: the worst pin fell from 639 to 163 ps, and 95 of 107 pins stayed over in the flow, with setup +23.6 ps.
+G27 also gave each slow driver a buffer beside it for all its loads, which left 41 pins over and took setup to
+-80.1 ps, so it is not used. G28 is G26 with the split buffer placed midway as intended (G26 placed it by the last
+load's box), and is the flow as committed.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +257,9 @@ Open
 ====
 
 - The grade's top is not signed off with the flow as committed. G21 passed sign-off with its pins 1 nm off
-  T27's, and G22, with the pins exactly as T27 has them, misses setup by 47.7 ps in the flow. The partition G9 is
-  signed off. No release run of the grade has been made.
+  T27's. With the pins exactly as T27 has them, G22 missed setup by 47.7 ps in the flow, and G25, with the mends,
+  passed setup and failed slew on 79 pins of the return path at SS, which stands in signoff/pending as
+  ``kvs_1150:electrical``. The partition G9 is signed off.
 - The west legs of the trunk still come out slow on the global routes in some placements (G3, G22): routing the
   trunk's nets first holds their track in detailed routing, but the column balance then delays the east columns
   by six buffers, and the spine registers arrive about 130 ps later than in G21.
