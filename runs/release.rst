@@ -661,3 +661,85 @@ Not run in S8: the protocol models (``make model``), the partition's spare sizin
 printout is recorded in *Partition spare cells by ECO on B9 (P1 to P4)*) and CI's early sign-off, which are not
 part of ``make signoff``; CI runs the latter on every landing. The mapping of revision 3 onto the spare types is
 part of the metal-only stage and ran.
+
+S9: the release run of release 1.5
+==================================
+
+Release 1.5 is commit 9822d51. A fresh clone of it outside the project folder, with ``build`` linked to an empty
+folder, ran ``make signoff SIGNOFF_CORES=14``, then the project's own checks by hand (below), and ``signoff run
+signoff/kvs.toml --release`` in an output folder of its own. The layout flow kept ``THREADS = 4``. The work tree had no
+change before or after. Because the clone stood outside the project folder, the sign-off command found no lock to
+compare with, and its lock check reads not applicable in every verdict below; it passed in each run of the working
+build (3 of 3 items), including the whole sign-offs of T32 with P4 and of P4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - Layouts of both grades: synthesis to GDS of B9, the partition's spare ECO (P4) with its comparison with B9
+       (PASS), T32 and its merge and final timing with P4, G9 and G28
+     - every layout as in the working build
+     - about 1,060 s
+   * - Sign-off of ``kvs_bank``
+     - SIGNOFF PASS, 28 checks
+     - about 300 s
+   * - Sign-off of ``kvs_bank_spares``
+     - SIGNOFF PASS, 29 checks, ``[frozen]`` against B9 among them
+     - 310 s
+   * - Sign-off of ``kvs``
+     - SIGNOFF PASS, 29 checks; the record check compared with T32's rows and passed (20 items)
+     - 1,575 s
+   * - Sign-off of ``kvs_bank_1150``
+     - SIGNOFF PASS, 28 checks
+     - 417 s
+   * - Sign-off of ``kvs_1150``
+     - SIGNOFF FAIL: electrical open on its pending row, and the record check in error, since runs/signoff.csv had
+       no row for ``kvs_1150``; make stopped here
+     - 1,905 s
+   * - ``make signoff`` in all
+     - exit 2, before the project's own checks
+     - 5,600 s
+   * - The project's own checks, run by hand in the same clone: ``make -j2 own-checks-top own-checks-grade``
+     - scan shift, four-state reset check, SLVT share, flat timing in both modes at SS and FF, level checks: all
+       PASS on both pairs (T32 with P4, G28 with G9), and the cases of the checks against B9
+     - 2,090 s
+   * - ``signoff run signoff/kvs.toml --release`` in its own output folder, beside the grade's sign-off
+     - SIGNOFF PASS, 29 checks, nothing open
+     - 3,500 s
+
+The layouts are those of the working build, bit for bit: the DEF and netlists of B9 (DEF ``4d3ccf7d9cd7``), P4, T32
+(DEF ``33e22a69edd0``, netlist ``a83f8b5551b0``), G9 and G28 have the same SHA-256 as the ones that the working build signed
+off, and B9 matches the sums that release 1.3's partition ECO checks.
+
+Verdict lines of ``make signoff``::
+
+    SIGNOFF PASS kvs_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs_bank_spares: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kvs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS kvs_bank_1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL kvs_1150 (not signed off): 27 passed; failed: record; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``kvs_1150`` failed its record check, because runs/signoff.csv had no row for it: the rows that a sign-off of G25
+had written were not committed. A sign-off of G28 in the working build with ``--record`` then wrote them (SIGNOFF OPEN, 28 passed, open on electrical alone).
+Its electrical check is open on the one pending row, ``kvs_1150:electrical``: G28 leaves 72 pins over the slew
+limit at SS, the worst at 414 ps on ``remap31521/B``, a gate of the grade's return OR tree. Every other check of
+the grade's top passed, setup and hold among them.
+
+The project's own checks on the 1.06 GHz pair, T32 with P4::
+
+    scan shift: PASS: 4 chains of kvs_bank, 2142 flops, shifted 1200 cycles, 10 spare flops outside the chains
+    scan shift: PASS: 17 chains of kvs, 20886 flops, shifted 2726 cycles, 34 spare flops outside the chains
+    xcheck: PASS: kvs, 9 outputs (irq, pready, pslverr, rdat_data, rdat_error, rdat_last, rdat_valid,
+            rreq_credit, wr_ready) as required after a 50 ns reset from an unknown start
+    slvt share: PASS: 0 of 10197 standard cells are SLVT, 0.0% against at most 28%
+    slvt share: PASS: 0 of 40296 standard cells are SLVT, 0.0% against at most 28%
+    flat timing: func SS, FF and shift SS, FF: result PASS each
+    level checks: PASS (0 faults)
+
+On the grade's pair, G28 with G9, they passed as well (SLVT 0.0% in the partition and 2.3% in the spine, 663 of
+29,140 cells), and the level checks noted the top's sign-off verdict as FAIL. Not run in S9: ``make handoff``,
+whose views of P4 with T32 the working build wrote from the same layouts, ``--release`` on the four configurations
+other than ``kvs``, the protocol models and CI's early sign-off, which CI runs on every landing.
+

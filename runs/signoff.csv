@@ -17,6 +17,24 @@ kvs,setup_slack_ns,0.022701
 kvs,synth_cells,17798
 kvs,timed_endpoints,20664
 kvs,wire_length_um,875213
+kvs_1150,bench_page_cross_stall_cycles,0
+kvs_1150,bench_read_beats_per_1024,1024
+kvs_1150,bench_read_latency_cycles,7
+kvs_1150,bench_workload_window_end_ns,2108
+kvs_1150,bench_workload_window_start_ns,1218
+kvs_1150,cell_area_um2,4361.05
+kvs_1150,core_area_um2,153108
+kvs_1150,die_area_um2,153108
+kvs_1150,excepted_endpoints,7772
+kvs_1150,exceptions,15
+kvs_1150,hold_slack_ns,0.015955
+kvs_1150,max_delays_ns,10.869
+kvs_1150,period_ns,0.869
+kvs_1150,power_mw,296.199
+kvs_1150,setup_slack_ns,0.034351
+kvs_1150,synth_cells,17724
+kvs_1150,timed_endpoints,20664
+kvs_1150,wire_length_um,873122
 kvs_bank,cell_area_um2,1660.4
 kvs_bank,core_area_um2,13499.9
 kvs_bank,die_area_um2,13756.1
