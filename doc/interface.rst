@@ -270,8 +270,8 @@ edge after the dropped request, and no beat and no credit follow it.
 The block frees a request's queue entry when it looks up the request's last row, and ``rreq_credit`` is high
 for the one cycle after that. Every credit gives a pulse of its own. A request's credit that falls due in one of
 the four cycles of the initial credits is returned in the first cycle after them that carries no other credit.
-Credits return in request order. Outside the initial credits, you sample a request's credit at least 5 edges
-before you sample its last beat, and exactly 5 when nothing holds that row back.
+Credits return in request order. Except for a credit moved past the initial credits, you sample a request's
+credit at least 5 edges before you sample its last beat, and exactly 5 when nothing holds that row back.
 
 Beats
 -----
@@ -431,12 +431,13 @@ holds:
 
 - A queued or active read request names the sequence. A request holds the release until one cycle after the
   edge at which its last row is looked up.
-- A beat of the sequence is in the append path of the spine and not yet issued to its bank.
+- A beat of the sequence is in the append path of the spine and not yet taken by its bank, which takes it at the
+  edge after it is issued.
 - A transfer of the sequence is partly accepted, from the handshake of its first beat until its last beat is
   placed or dropped. The transfer is counted under the ``wr_seq`` of its first beat.
 
-A release held by a transfer takes effect at the fourth edge after the transfer's last beat is accepted, later
-by the waits of `Ready`_.
+A release held by a transfer that is not dropped therefore takes effect at the fourth edge after its last beat is
+accepted, later by the waits of `Ready`_.
 
 At that edge the block returns every physical page mapped by the sequence to the free pages, clears the
 sequence's eight table entries and both its lengths, and sets ``ERROR.RELEASE_DONE`` (see `Release done`_).
