@@ -686,7 +686,7 @@ may go either way, the table says that the order is free.
    * - Request accepted at the edge at which the release takes effect, or later
      - Error beats only, because the sequence is empty.
    * - Release against beats of the sequence in the spine's append path
-     - The release waits until they are issued to their banks or dropped.
+     - The release waits until each of them is taken by its bank, the edge after its issue, or dropped.
    * - Release against a partly accepted transfer
      - The release waits until the transfer's last beat is placed or dropped, and then frees the transfer's
        tokens too.
